@@ -142,16 +142,74 @@ $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_2_route.stamp
 	$(call run,5_2_route,$(OPENROAD) $(BLOCK_FLOW)/detail_route.tcl)
 
 # ----------------------------------------------------------------------------
+# 6 Final database, netlist, DEF, parasitics and GDS
+
+.PHONY: final
+final: $(FLOW_BUILD)/6_final.gds
+
+$(FLOW_BUILD)/6_final.stamp: $(FLOW_BUILD)/5_2_route.odb FORCE
+	$(call stamp,$< $(SDC) $(FLOW_LIB) $(BLOCK_FLOW)/final.tcl flow/picture.tcl,$(SDC))
+
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_final.stamp
+	$(call run,6_final,$(OPENROAD) $(BLOCK_FLOW)/final.tcl)
+	$(call run,6_final_picture,env QT_QPA_PLATFORM=offscreen PICTURE_DB=$@ \
+	  PICTURE_FILE=$(FLOW_BUILD)/reports/6_final.png timeout 300 openroad -no_init -no_splash -gui flow/picture.tcl)
+
+# Stream the DEF with the kit's cell layouts. The technology file lists its
+# LEFs relative to the DEF's folder, so it is written there. The SRAMs have
+# no layout in the kit and stay empty cells.
+ASAP7 := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(ASAP7)/lef/fakeram7_64x256.lef $(ASAP7)/lef/fakeram7_128x64.lef
+GDS_CELLS := $(foreach vt,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt \
+	  --output $(FLOW_BUILD)/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(FLOW_BUILD)
+	$(call run,6_gds,env GDS_ALLOW_EMPTY='fakeram7_.*' klayout -zz -rd design_name=$(BLOCK) \
+	  -rd in_def=$(FLOW_BUILD)/6_final.def -rd in_files="$(GDS_CELLS)" -rd seal_file= \
+	  -rd out_file=$@.tmp -rd tech_file=$(FLOW_BUILD)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py)
+	mv $@.tmp $@
+
+# ----------------------------------------------------------------------------
+# Hand-off views: GDS, abstract, a timing model per corner (each in its own
+# session), netlist, parasitics, constraints by mode and the pin map
+
+HANDOFF := build/handoff/$(BLOCK)_$(REV)
+.PHONY: handoff
+handoff: $(FLOW_BUILD)/6_final.gds
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	for view in lef slow typical fast; do \
+	  VIEW=$$view VIEW_DIR=$(HANDOFF) $(OPENROAD) $(BLOCK_FLOW)/views.tcl > $(HANDOFF)/$$view.log 2>&1 || \
+	    { tail -20 $(HANDOFF)/$$view.log; exit 1; }; \
+	  grep '^\[flow' $(HANDOFF)/$$view.log; \
+	done
+	cp $(FLOW_BUILD)/6_final.gds $(HANDOFF)/$(BLOCK).gds
+	cp $(FLOW_BUILD)/6_final.v $(HANDOFF)/$(BLOCK).v
+	cp $(FLOW_BUILD)/6_final.spef $(HANDOFF)/$(BLOCK).spef
+	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF)/
+	cp $(FLOW_BUILD)/pins.txt $(HANDOFF)/$(BLOCK)_pins.txt
+	rm -f $(HANDOFF)/*.log
+	@echo "[make] hand-off views of revision $(REV) in $(HANDOFF)"
+
+# ----------------------------------------------------------------------------
 # Checks
 
 .PHONY: check-floorplan ci-place
 check-floorplan: $(FLOW_BUILD)/3_1_global_place.odb
 	CHECK_DB=$< $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | { grep -v -E '^(\[INFO|OpenROAD|Features|This program|Components)' || true; }
 
-# Insertion delay and skew of the built tree, corner by corner
+# Insertion delay and skew of the built tree, corner by corner, on the
+# extracted parasitics where the stage has them
+CLOCK_STAGE ?= 4_cts
+CLOCK_SPEF = $(if $(wildcard $(FLOW_BUILD)/$(CLOCK_STAGE).spef),$(FLOW_BUILD)/$(CLOCK_STAGE).spef)
 .PHONY: check-clock
-check-clock: $(FLOW_BUILD)/4_cts.odb
-	CHECK_DB=$< CLOCK_FIGURES=$(FLOW_BUILD)/reports/4_cts_clock.txt $(OPENROAD) scripts/clock_tree.tcl 2>&1 | \
+check-clock: $(FLOW_BUILD)/$(CLOCK_STAGE).odb
+	CHECK_DB=$< CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_FIGURES=$(FLOW_BUILD)/reports/$(CLOCK_STAGE)_clock.txt \
+	  $(OPENROAD) scripts/clock_tree.tcl 2>&1 | \
 	  { grep -v -E '^(\[INFO|OpenROAD|Features|This program|Components)' || true; }
 
 # Synthesis through global placement of revision A, with the placement checks
@@ -162,7 +220,7 @@ ci-place:
 # and a verdict line that is not FAIL or ERROR, so a crash or a missing
 # verdict fails.
 SIGNOFF := signoff run signoff/dmvr.toml -j 8 -D rev=$(REV)
-CI_CHECKS := lock,design,bench,mutants
+CI_CHECKS := lock,design,bench,mutants,coverage
 BENCH_CHECKS := lock,design,bench
 MUTANT_CHECKS := lock,design,mutants
 define signoff_step
@@ -198,7 +256,7 @@ ci:
 	    if "$$@"; then echo "[ci] step passed in $$(( $$(date +%s) - s )) s"; \
 	    else echo "[ci] step FAILED after $$(( $$(date +%s) - s )) s"; exit 1; fi; }; \
 	  step "1/5 reference model and vector sets" $(MAKE) --no-print-directory model-cases; \
-	  step "2/5 sign-off of the RTL, bench and mutants" $(MAKE) --no-print-directory ci-signoff; \
+	  step "2/5 sign-off of the RTL, bench, mutants and coverage" $(MAKE) --no-print-directory ci-signoff; \
 	  step "3/5 flow through global placement" $(MAKE) --no-print-directory REV=a global-place; \
 	  step "4/5 early sign-off of the placed database" $(MAKE) --no-print-directory REV=a early; \
 	  step "5/5 floorplan and scan check" $(MAKE) --no-print-directory REV=a check-floorplan; \
@@ -226,7 +284,7 @@ CHECK_STAGE ?= 6_final
 CHECK_DB ?= $(FLOW_BUILD)/$(CHECK_STAGE).odb
 CHECK_OUT := build/checks/$(BLOCK)_$(REV)
 UTILIZATION_TARGET ?= $(if $(filter b,$(REV)),48,44)
-CLOCK_FIGURES = build/flow/$(BLOCK)_$(1)/reports/4_cts_clock.txt
+CLOCK_FIGURES = build/flow/$(BLOCK)_$(1)/reports/$(CHECK_STAGE)_clock.txt
 
 .PHONY: check-scan check-reset-x check-utilization check-slvt check-pins signoff-scripts
 check-scan:
@@ -250,10 +308,31 @@ check-pins:
 signoff-scripts:
 	status=0; \
 	for rev in a b; do \
-	  $(MAKE) --no-print-directory -k REV=$$rev check-scan check-utilization check-slvt check-clock || status=1; \
+	  $(MAKE) --no-print-directory -k REV=$$rev CLOCK_STAGE=$(CHECK_STAGE) check-scan check-utilization check-slvt check-clock || status=1; \
 	done; \
 	$(MAKE) --no-print-directory -k check-reset-x check-pins || status=1; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Sign-off: every revision from the committed files to GDS, the command on
+# each, then the own checks. Only SIGNOFF PASS and passing checks pass.
+
+.PHONY: signoff signoff-run
+signoff:
+	status=0; \
+	for rev in a b; do \
+	  $(MAKE) --no-print-directory REV=$$rev final || status=1; \
+	  $(MAKE) --no-print-directory REV=$$rev signoff-run || status=1; \
+	done; \
+	$(MAKE) --no-print-directory signoff-scripts || status=1; \
+	exit $$status
+
+signoff-run:
+	@mkdir -p build/signoff
+	status=0; $(SIGNOFF) --out build/signoff/full_$(REV) 2>&1 | tee build/signoff/full_$(REV).log || status=$$?; \
+	  verdict=$$(grep -E '^SIGNOFF [A-Z]+' build/signoff/full_$(REV).log | tail -1 || true); \
+	  echo "[signoff] revision $(REV): $${verdict:-no verdict}, exit $$status"; \
+	  echo "$$verdict" | grep -q -E '^SIGNOFF PASS'
 
 # ----------------------------------------------------------------------------
 # Cleaning

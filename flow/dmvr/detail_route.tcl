@@ -10,8 +10,13 @@ flow_load $out/5_1_global_route.odb
 set ::clock_tree_built 1
 flow_read_sdc
 
-# Route on the guides of the global route
-detailed_route -output_drc $reports/5_2_route_drc.rpt -verbose 1
+# Route on the guides of the global route, on the layers that
+# flow_read_sdc set, with a marker report every fifth pass so that a run
+# that does not converge shows early
+detailed_route \
+  -output_drc $reports/5_2_route_drc.rpt \
+  -drc_report_iter_step 5 \
+  -verbose 1
 flow_note "detailed routing done"
 
 # Fill the rows, then connect the new cells to the supplies
@@ -21,6 +26,8 @@ check_placement -verbose
 
 set failures [flow_check_macros]
 incr failures [flow_check_supplies]
+set markers [detailed_route_num_drvs]
+flow_note "router markers left: $markers"
 if {$failures > 0} {
   write_db $out/5_2_route-failed.odb
   error "$failures routing checks failed"
