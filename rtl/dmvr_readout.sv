@@ -78,6 +78,7 @@ module dmvr_readout
   logic [1:0][FIFO_ROWS-1:0][ROW_DATA_BITS-1:0]  entry_data;
   logic [FIFO_ROWS-1:0]                          entry_first;
   logic [FIFO_ROWS-1:0]                          entry_last;
+  logic [SLOTS-1:0][1:0][5:0]                    written_rows_late;
 
   assign luma_last = tall ? LUMA_LAST_TALL : LUMA_LAST_SHORT;
   assign chroma_last = tall ? CHROMA_LAST_TALL : CHROMA_LAST_SHORT;
@@ -112,6 +113,14 @@ module dmvr_readout
 
   always_ff @(posedge sideband_clk) begin
     win_mv <= start_sideband;
+  end
+
+  // Copy the written-row counters beside the read-out a cycle late, to cut
+  // the wire from the write unit out of the request path. A late count is
+  // never above the true one while a slot is read, because a slot's counter
+  // restarts only when a fetch reuses the slot after its read-out has ended.
+  always_ff @(posedge clk) begin
+    written_rows_late <= written_rows;
   end
 
   // Read each list's rows into its FIFO
@@ -171,7 +180,7 @@ module dmvr_readout
     // Rows in the request, read and mouth stages hold FIFO room too, and
     // a row leaving this cycle frees one.
     assign reserved = count + 3'(request_valid) + 3'(read_valid) + 3'(mouth_valid);
-    assign ask = fetching && (!request_valid || granted) && reserved < 3'(FIFO_ROWS) + 3'(pop) && written_rows[slot][x] > source_beat;
+    assign ask = fetching && (!request_valid || granted) && reserved < 3'(FIFO_ROWS) + 3'(pop) && written_rows_late[slot][x] > source_beat;
 
     always_ff @(posedge clk) begin
       if (reset) begin
