@@ -243,14 +243,26 @@ Outline
 ~~~~~~~
 
 Utilization is standard-cell area over the core area less the macro area,
-measured on the routed database. The macros take 12 x 33.25 x 46.8 +
-2 x 16.72 x 21.6 = 19,395 um\ :sup:`2`. The routed cell area is the placed
-area plus the clock tree, the hold cells and repair, expected at 8,000 to
-9,500 um\ :sup:`2` for about 48,000 cells. At 44% the core needs
-19,395 + 9,000 / 0.44 = 39,850 um\ :sup:`2`, which at 1.4:1 gives about
-236 x 169 um. The core is finally sized from the routed cell area of the
-first full run (the run records give the figure), and revision A's outline
-is stated there.
+measured on the routed database with taps and fill left out. The macros
+take 12 x 33.25 x 46.8 + 2 x 16.72 x 21.6 = 19,395 um\ :sup:`2`.
+
+The outline is sized from the routed cell area. The first routed database
+of revision A (run r08) held 12,026 um\ :sup:`2` of standard cells, 1.23
+times the 9,774 um\ :sup:`2` of the synthesized netlist. The floorplan
+multiplies the synthesized area by that growth, so at 44% the core needs
+19,395 + 12,021 / 0.44 = 46,717 um\ :sup:`2`. At 1.4:1 the height is
+rounded up to a whole pair of rows and the width to the site, which gives
+revision A's outline:
+
+==========  ==================  ===================  ===============
+Revision    Core (um)           Die (um)             Die area (um2)
+==========  ==================  ===================  ===============
+A           255.204 x 183.060   257.364 x 185.220    47,669
+B           255.204 x 173.880   257.364 x 176.040    45,306
+==========  ==================  ===================  ===============
+
+The die adds a margin of 1.08 um on every side. The core's aspect is
+1.394:1.
 
 Each list's six 64x256 macros form one row, 6 x 33.25 = 199.5 um plus three
 channels of 8 to 12 um, flush with the core's west and east edges, so the
@@ -258,11 +270,11 @@ row sets the core width at 223.5 to 235.5 um. If the routed cell area gives
 a narrower core at 1.4:1, the core keeps the width that the row needs and
 the aspect moves up, to 1.45:1 at most.
 
-Revision B removes a strip of about 5% of the height, about 8 um, along the
-north edge, which raises the utilization to about 48%. The west, east and
-south pins keep their coordinates, and the north pins keep their order on
-the new edge, so every west and east pin of revision A lies below revision
-B's north edge. The north macro row moves south with the edge.
+Revision B removes a strip of 9.18 um (5% of the height, rounded to a pair
+of rows) along the north edge, which raises the utilization to 48.1%. The
+west, east and south pins keep their coordinates, and the north pins keep
+their order on the new edge, so every west and east pin of revision A lies
+below revision B's north edge. The north macro row moves south with the edge.
 
 Macros and channels
 ~~~~~~~~~~~~~~~~~~~

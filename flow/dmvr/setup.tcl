@@ -74,9 +74,9 @@ set target_utilization 0.44
 set aspect 1.4
 
 # Growth of the cell area from the synthesized netlist to the routed
-# database. Scan flops, port buffers and placement repair give about 1.22,
-# and the clock tree, hold cells and repair after the tree add the rest.
-set routed_growth 1.30
+# database, taps left out, as revision A's first routed database measured
+# it: 12,026 um2 over 9,774 um2
+set routed_growth 1.23
 
 # Revision B cuts this share of revision A's height off the north edge and
 # keeps every west, east and south pin, so those pins stay below it.
