@@ -575,3 +575,42 @@ Until the chains are stitched after global placement, these bounds match no
 path. An early sign-off run on a placed database then reports them as a
 note, but on a netlist without scan flops (the synthesis netlist) it fails
 them.
+
+Verification
+------------
+
+The testbench (``tb/dmvr_tb.sv``) checks every window beat, sideband and
+refined vector against the reference model's vector sets in
+``tests/cases``. Its twelve runs cover the sustained workload, every size,
+early termination and exact SAD ties, the control register, back-pressure
+on every port, AHB access, each reset alone and both together, a reset in
+each cycle of a transfer between the clocks, CTU marks that arrive late,
+and random traffic. The sign-off command also runs it on the synthesized
+and the final netlists.
+
+Mutants and coverage
+~~~~~~~~~~~~~~~~~~~~
+
+The bench catches 27 of 30 mutants over all modules and 19 of 20 in control
+logic. The four survivors change nothing that the ports can show, so no
+test can catch them:
+
+=================================================  ===================================================
+Survivor                                           Why no port shows it
+=================================================  ===================================================
+test enable of one channel-mouth clock gate        In ``func`` the gate then stays open, which costs
+inverted                                           power only
+first-row flag of list 0's FIFO entry 1 stuck at   Windows have 34 or 22 rows and the FIFO restarts
+0                                                  at entry 0 on reset, so a first row only ever lands
+                                                   in entries 0 and 2
+``source < 0`` becomes ``source < 1`` in the pad   Sample 14's source column is at least 1 for every
+choice of list 0's sample 14                       shift, in luma and in chroma
+the written-row counter of an odd slot restarts    Slots are taken in order, so the counter restarts
+at the fetch of the slot below it                  one fetch early, 7 subblocks after its last use
+=================================================  ===================================================
+
+Line coverage is 99.7% and branch coverage 99.1% (the sign-off command's
+coverage check, which CI runs). The uncovered points are a counter read
+that is still waiting to be issued when the core enters reset, the argmin's
+idle branch while a finished search waits to be handed off, and the scan
+bypass of the core reset synchronizer, which only a test mode uses.
