@@ -10,17 +10,28 @@ flow_load $out/3_1_global_place.odb
 flow_read_sdc
 set_dont_use $dont_use
 
-# Repair slew, capacitance and fanout, then legalize
+# Drop the band-edge density strips, which steer global placement only.
+# The detailed placer takes any blockage as full and could not legalize
+# repair buffers there.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
+# Repair slew, capacitance and fanout, then legalize and shorten the wires
 estimate_parasitics -placement
 repair_design
 detailed_placement
+improve_placement
 estimate_parasitics -placement
 flow_note_slack "design repaired"
 
-# Repair setup on the legal placement, then legalize again
+# Repair setup on the final cell order, then legalize the changed cells.
+# The wire-length swaps of improve_placement, run after this repair, once
+# undid 130 ps of it on the read-out's request path.
 repair_timing -setup -verbose
 detailed_placement
-improve_placement
 check_placement -verbose
 global_connect
 estimate_parasitics -placement
