@@ -199,6 +199,26 @@ foreach inst [concat [flow_insts_of fakeram7_64x256] [flow_insts_of fakeram7_128
 }
 flow_note "macros placed, [llength $channels] channels kept clear"
 
+# Thin out the cells along the band's north and south edges. The write data,
+# the read data from the channel mouths and the macro pins' escapes all run
+# there, and the first routed database had its densest routing in these
+# strips.
+set row_edges {}
+foreach inst [flow_insts_of fakeram7_64x256] {
+  set box [$inst getBBox]
+  if {[$box yMin] > [flow_um [expr {$core_y0 + $core_height / 2}]]} {
+    dict set row_edges north [expr {[$box yMin] / double($dbu) - $macro_halo}]
+  } else {
+    dict set row_edges south [expr {[$box yMax] / double($dbu) + $macro_halo}]
+  }
+}
+create_blockage -region [list $core_x0 [expr {[dict get $row_edges north] - $band_edge_strip}] \
+  $core_x1 [dict get $row_edges north]] -max_density $band_edge_density
+create_blockage -region [list $core_x0 [dict get $row_edges south] \
+  $core_x1 [expr {[dict get $row_edges south] + $band_edge_strip}]] -max_density $band_edge_density
+flow_note [format "band edges below %.3f and above %.3f um held to %d%% cells" \
+  [dict get $row_edges north] [dict get $row_edges south] $band_edge_density]
+
 # Ties near their loads (revision B's netlist has them already)
 if {$revision eq "a"} {
   repair_tie_fanout -separation 0 [lindex $tie_low 0]/[lindex $tie_low 1]

@@ -87,6 +87,11 @@ set pin_band_margin 1.080
 set macro_halo 1.080
 set rvbuf_x_fraction 0.64
 
+# Strips of this height along the band's north and south edges, held to
+# this cell density in percent
+set band_edge_strip 5.4
+set band_edge_density 50
+
 # Power grid
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
