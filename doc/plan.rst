@@ -249,20 +249,21 @@ take 12 x 33.25 x 46.8 + 2 x 16.72 x 21.6 = 19,395 um\ :sup:`2`.
 The outline is sized from the routed cell area. The first routed database
 of revision A (run r08) held 12,026 um\ :sup:`2` of standard cells, 1.23
 times the 9,774 um\ :sup:`2` of the synthesized netlist. The floorplan
-multiplies the synthesized area by that growth, so at 44% the core needs
-19,395 + 12,021 / 0.44 = 46,717 um\ :sup:`2`. At 1.4:1 the height is
+multiplies the synthesized area (9,788 um\ :sup:`2` once the read-out's
+counter copy was added) by that growth, so at 44% the core needs
+19,395 + 12,039 / 0.44 = 46,757 um\ :sup:`2`. At 1.4:1 the height is
 rounded up to a whole pair of rows and the width to the site, which gives
 revision A's outline:
 
 ==========  ==================  ===================  ===============
 Revision    Core (um)           Die (um)             Die area (um2)
 ==========  ==================  ===================  ===============
-A           255.204 x 183.060   257.364 x 185.220    47,669
-B           255.204 x 173.880   257.364 x 176.040    45,306
+A           255.420 x 183.060   257.580 x 185.220    47,709
+B           255.420 x 173.880   257.580 x 176.040    45,344
 ==========  ==================  ===================  ===============
 
 The die adds a margin of 1.08 um on every side. The core's aspect is
-1.394:1.
+1.395:1.
 
 Each list's six 64x256 macros form one row, 6 x 33.25 = 199.5 um plus three
 channels of 8 to 12 um, flush with the core's west and east edges, so the
@@ -330,9 +331,10 @@ and FF, with 5% OCV on cells and nets and 10% on the macros, which have only
 a typical view.
 
 The clock enters at the south centre and runs north on M7 to the middle of
-the centre band, and the tree builder makes the rest. Every leaf branch has
-the same number of stages: a clock gate, or a buffer matched to its delay,
-then the leaf buffer. The 14 macro clock pins hang on the register tree,
+the centre band, and the tree builder makes the rest. Every register hangs
+on the same last stage, a clock gate or a buffer matched to its delay, so
+every branch has the same number of stages. The 14 macro clock pins hang on
+the register tree,
 each through its own buffer at the outer end of its channel. Insertion delay
 is at most 350 ps and skew at most 80 ps over every register and macro
 clock pin, at every corner. The reference cache and motion compensation
@@ -503,17 +505,22 @@ balance with ours, so these limits bind the neighbours' budgets too.
 Part of the tree at SS                                 ps
 =====================================================  ======
 Clock input, M7 trunk and upper tree                   250
-Clock gate, or a buffer matched to it                  50
 Leaf buffer and leaf wire                              50
+Clock gate, or a buffer matched to it                  50
 Insertion delay, at most                               350
 =====================================================  ======
 
-Every leaf branch has the same number of stages, because a gated leaf
-otherwise arrives 34 to 76 ps later than an ungated one at SS, which alone
-would use most of the skew limit. The 14 macro clock pins hang on the
-register tree, each through its own buffer at the outer end of its channel
-in place of the gate stage. They count against the insertion and skew
-limits like any register.
+The last stage drives at most 16 registers that lie within a box of 20 um
+half perimeter. Each clock gate of the RTL is copied once for each such
+cluster of its registers and placed at the cluster's centre, and the
+ungated registers get a buffer of the same delay in place of the gate. The
+tree builder then balances gates and buffers alike as its sinks. A single
+gate with a tree of its own below it would otherwise make its registers 34
+to 76 ps later than ungated ones at SS, and one that gates over a thousand
+registers needs four buffer levels below it. The 14 macro clock pins hang on
+the register tree, each through its own buffer at the outer end of its
+channel in place of the gate stage. They count against the insertion and
+skew limits like any register.
 
 Crossings and resets
 ~~~~~~~~~~~~~~~~~~~~

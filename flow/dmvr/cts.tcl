@@ -28,12 +28,108 @@ foreach inst [concat [flow_insts_of fakeram7_64x256] [flow_insts_of fakeram7_128
 }
 flow_note "[llength $macro_clocks] macro clock pins taken off the clock net"
 
-# Build the register tree from SLVT buffers. The tree builder balances the
-# ungated branches against those through the clock gates by itself. Its
-# dummy loads are left out: with both corners loaded it stops on the dummy
-# cell INVx4_ASAP7_75t_R, finding no physical master (CTS-0118).
+# Split sinks, each {iterm x y}, into clusters of at most max nearby sinks
+# within a box of the given half perimeter, by halving along the longer side
+proc split_clusters {sinks max span} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= $max && $width + $height <= $span} {
+    return [list $sinks]
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+  set cut [expr {int(ceil([llength $sinks] / double($max))) / 2 * $max}]
+  if {$cut == 0} {
+    set cut [expr {[llength $sinks] / 2}]
+  }
+  return [concat [split_clusters [lrange $sorted 0 [expr {$cut - 1}]] $max $span] \
+    [split_clusters [lrange $sorted $cut end] $max $span]]
+}
+
+# Register clock pins on a net, with the centres of their cells
+proc register_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  return $sinks
+}
+
+# Move a cluster's sinks onto a net and put its driver at their centre
+proc drive_cluster {driver net cluster} {
+  set x 0
+  set y 0
+  foreach sink $cluster {
+    lassign $sink iterm sink_x sink_y
+    $iterm disconnect
+    $iterm connect $net
+    incr x $sink_x
+    incr y $sink_y
+  }
+  set count [llength $cluster]
+  $driver setLocation [expr {$x / $count}] [expr {$y / $count}]
+  $driver setPlacementStatus PLACED
+}
+
+# Leaf stage: every core register hangs on a clock gate, or on a buffer
+# matched to a gate's delay, in clusters of nearby registers. Each clock
+# gate is copied for each cluster of its registers, and the copy stands at
+# the cluster's centre. The tree builder then balances gates and matched
+# buffers as its sinks, and no gated net needs a tree of its own below the
+# gate, which was the deepest part of the tree.
+set gate_master [[ord::get_db] findMaster $clock_gate_master]
+set clock_nets {}
+set gates 0
+foreach gate [flow_insts_of ICG*] {
+  set gated_net [[$gate findITerm GCLK] getNet]
+  if {[llength [register_sinks $gated_net]] == 0} {
+    error "clock gate [$gate getName] drives no register"
+  }
+  set clusters [split_clusters [register_sinks $gated_net] $clock_leaf_size [flow_um $clock_leaf_span]]
+  $gate swapMaster $gate_master
+  drive_cluster $gate $gated_net [lindex $clusters 0]
+  set index 0
+  foreach cluster [lrange $clusters 1 end] {
+    incr index
+    set copy [odb::dbInst_create $block $gate_master "[$gate getName]_copy$index"]
+    foreach pin {CLK ENA SE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block "[$gated_net getName]_copy$index"]
+    $net setSigType CLOCK
+    [$copy findITerm GCLK] connect $net
+    drive_cluster $copy $net $cluster
+  }
+  incr gates [llength $clusters]
+}
+set clk_net [[$block findBTerm clk] getNet]
+set buffer_master [[ord::get_db] findMaster $clock_match_buffer]
+set index 0
+foreach cluster [split_clusters [register_sinks $clk_net] $clock_leaf_size [flow_um $clock_leaf_span]] {
+  set buffer [odb::dbInst_create $block $buffer_master clkbuf_match_$index]
+  [$buffer findITerm A] connect $clk_net
+  set net [odb::dbNet_create $block clknet_match_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  drive_cluster $buffer $net $cluster
+  incr index
+}
+global_connect
+detailed_placement
+flow_note "leaf stage: $gates clock gates and $index matched buffers, at most $clock_leaf_size registers within $clock_leaf_span um each"
+
+# Build the register tree from SLVT buffers down to the leaf stage, and
+# the fabric clock's tree. Gated and matched nets get no tree of their own.
+# The builder's dummy loads are left out: with both corners loaded it stops
+# on the dummy cell INVx4_ASAP7_75t_R, finding no physical master (CTS-0118).
 clock_tree_synthesis -library $clock_library -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_enable -sink_clustering_size $clock_cluster_size -repair_clock_nets -dont_use_dummy_load
+  -clk_nets [list [$clk_net getName] [[[$block findBTerm hclk] getNet] getName]] \
+  -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets -dont_use_dummy_load
 flow_note "clock tree built"
 
 # Drive the trunk from a buffer just inside the clk pin on the south edge.

@@ -104,8 +104,17 @@ set clock_wire_layer M5
 set clock_library asap7sc7p5t_INVBUF_SLVT_SS_nldm_211120
 set clock_root_buffer BUFx12f_ASAP7_75t_SL
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
-set clock_cluster_size 20
+set clock_cluster_size 10
+set clock_cluster_diameter 40
 set clock_macro_buffer BUFx12f_ASAP7_75t_SL
+
+# Leaf stage: registers per clock gate or matched buffer, the half
+# perimeter in um of their box, the gate's size, and the buffer whose delay
+# stands in for a gate on ungated registers
+set clock_leaf_size 16
+set clock_leaf_span 20
+set clock_gate_master ICGx4_ASAP7_75t_L
+set clock_match_buffer BUFx4_ASAP7_75t_SL
 
 # Delay buffers of the tree builder, in ps at SS: the earliest register
 # arrival that removing one may leave, and the delay one is taken to add
