@@ -16,8 +16,9 @@ global_route -congestion_report_file $reports/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
 flow_note_slack "routed"
 
-# Repair on the routed parasitics, rerouting the changed nets
-global_route -start_incremental
+# Repair on the routed parasitics, then route again from scratch. The
+# incremental router, which has no rounds to clear overflow, left 44%
+# congested after 663 hold buffers went in (GRT-0116).
 repair_design
 repair_timing -setup -verbose
 unset_dont_use $hold_cells
@@ -25,7 +26,7 @@ repair_timing -hold -hold_margin $hold_margin -verbose
 set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
+global_route -congestion_report_file $reports/5_1_congestion_repair.rpt -verbose
 global_connect
 estimate_parasitics -global_routing
 flow_note_slack "repaired"
