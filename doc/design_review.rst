@@ -117,11 +117,13 @@ Findings
        clock pins sit at the outer corners, and the kit's tree plus a gate
        reaches 334 to 376 ps.
      - high
-     - Equal stage counts on every leaf branch, an own buffer per macro clock
-       pin, and 250 ps for the trunk and upper tree.
-     - clock tree script (insertion and skew at every corner): SS 341.2 ps
-       and 64.2 ps in run r07 on placement parasitics, after 410.6 ps and
-       95.7 ps in r06
+     - Equal stage counts on every branch: every register hangs on a copy
+       of its clock gate, or a matched buffer, per 16 registers. An own
+       buffer per macro clock pin, and 250 ps for the trunk and upper tree.
+     - clock tree script (insertion and skew at every corner): SS 327.7 ps
+       and 69.2 ps in run r09 on placement parasitics, after 366.3 ps and
+       75.0 ps with one gate per unit in the 44% outline, 341.2 ps and
+       64.2 ps in r07 and 410.6 ps and 95.7 ps in r06
    * - 13
      - Rails in an 8 um channel are crossed by no strap, and 460 read
        registers fill 75% of the channel.
@@ -137,8 +139,8 @@ Findings
      - Delay cells are budgeted within 48,000, inputs are launched from the
        band through the channel wire, and macro clocks may lead by up to
        30 ps within the skew target.
-     - hold-cell count per macro after the first clock tree: one buffer in
-       all (run r06)
+     - hold-cell count per macro after the clock tree: one buffer in all
+       (run r06), none (run r09)
    * - R1
      - Read-out starts as soon as the refinement is decided, but the search
        never needs luma row 22 or any chroma row. With the reference stream

@@ -89,3 +89,23 @@ this table.
      - not run
      - not recorded
      - 85,456
+   * - r08_first_detailed_route
+     - c3ef762
+     - detailed route, stopped after 12 passes
+     - -2.4
+     - -0.02
+     - +8.7
+     - 0
+     - 497 router markers
+     - 12,026
+     - 86,190
+   * - r09_outline_44_leaf_clock
+     - 1d66e30
+     - global route
+     - -49.3
+     - -0.36
+     - -26.7
+     - 0
+     - not run
+     - 12,190
+     - 86,630

@@ -9,36 +9,45 @@ luma and chroma windows at the refined position to motion compensation. It
 is one flat block, `dmvr`, in ASAP7 at 1.1 GHz, with 14 SRAM macros, built in
 two outlines (revision A, and a shorter revision B) from one frozen netlist.
 
-![Revision A after placement (run r02)](runs/r02_place.png)
+![Revision A after placement in the 44% outline (run r09)](runs/r09_place.png)
 
-The block is **not signed off**. The RTL, the bench, the reference model and
-the flow through the clock tree and global routing of revision A are in
-place, and revision B is placed from revision A's scan netlist. The clock
-tree meets its limits at every corner on placement parasitics, with a thin
-margin at the slow corner (run r07). Detailed routing, GDS, the hand-off
-views and the full sign-off run have not been done. `signoff/pending` lists every open item. Figures below are from the
-runs named, on commit 3868779 unless a row says otherwise.
+The block is **not signed off**. The RTL is frozen (below). Revision A is
+built by `make` from synthesis to global routing in the outline that gives
+44% utilization, with setup at -49.3 ps and hold at -26.7 ps on the
+global-route estimate (run r09). The first detailed routing, in the
+earlier 42% outline (run r08), was stopped after 12 passes with 497 router
+markers left, so no routed database, GDS, extracted timing, power, IR drop,
+DRC or LVS exists yet, and `make final`, `make handoff` and `make signoff`
+have not yet run to the end. `signoff/pending` lists every open item with
+its figure.
+
+## RTL freeze
+
+The RTL is frozen at commit 71a43d1. From there on, an RTL change needs a
+reason from a report, a review or a failing test. Revision B is built from
+revision A's netlist of this RTL.
 
 ## Targets and measured results
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Function | bit-exact to the standard's DMVR rules | bench passes 12 of 12 runs against the reference model | `make ci`, signoff bench |
+| Function | bit-exact to the standard's DMVR rules | the bench passes all 12 runs on the RTL, and on the synthesized and global-routed netlists from random starts | sign-off bench and gatesim, run r09 |
 | Throughput | one 16x16 subblock every 64 cycles | 53 cycles | bench workload |
 | Window latency | first window row within 64 cycles of the last reference row | 49 cycles | bench workload |
-| Mutants | 26 of 30 and 14 of 20 caught | 27 of 30, 19 of 20 | `make ci`, signoff mutants |
-| Coverage | 90% of lines and branches | 99.7% lines, 99.1% branches | signoff coverage, commit 8514183 (not in CI until RTL freeze) |
-| Core clock setup | 909 ps at SS, 0.63 V, 100 C, 5% OCV | -5.2 ps at global route (estimated parasitics) | r06 |
-| Hold | at SS, TT and FF | +9.8 ps at SS and FF at global route | r06 |
-| Fabric clock | 2.5 ns | met (+788 ps at placement) | r02 |
-| Clock tree | insertion at most 350 ps, skew at most 80 ps | SS 341.2 / 64.2 ps, TT 265.8 / 41.7, FF 226.1 / 34.1 after repair, on placement parasitics (was SS 410.6 / 95.7 in r06) | r07, scripts/clock_tree.tcl |
-| SLVT | at most 25% of cells | 0.95% (the clock tree's buffers) | r07, scripts/slvt_share.tcl |
-| Utilization | 44% (B 48%), about 1.4:1 | A: 42.2% at global route, core 259.9 x 185.8 um; B: 47.9% expected, core 259.9 x 176.6 um | r06, r05 |
-| Kept pins | B keeps A's west, east and south pins and the north order | 1,380 pins compared, all kept | r05, floorplan check |
-| Layers | signals M1 to M7, power M8 and M9 | set in the flow; not routed in detail yet | |
-| IR drop | at most 2.5% per rail | not run | |
-| Equivalence, DRC, LVS | proved and clean | not run (no routed database) | |
-| Cells | about 48,000 placed (corrected to about 95,000) | 73,011 at synthesis, 90,676 at global route | r03, r06 |
+| Mutants | 26 of 30 and 14 of 20 caught | 27 of 30, 19 of 20 (the four survivors change nothing at the ports, see the plan) | `make ci` |
+| Coverage | 90% of lines and branches | 99.7% of lines, 99.1% of branches | `make ci` |
+| Equivalence | final netlist equal to the synthesized one and the RTL | proved on the global-routed netlist (5 of 38,457 points by 20,000 random cycles) | sign-off equiv and rtl, run r09 |
+| Core clock setup | 909 ps at SS, 0.63 V, 100 C, 5% OCV | -49.3 ps at global route (estimate) | r09 |
+| Hold | at SS, TT and FF | -26.7 ps at global route (estimate) | r09 |
+| Fabric clock | 2.5 ns | met at placement (+788 ps) | r02 |
+| Clock tree | insertion at most 350 ps, skew at most 80 ps | SS 327.7 / 69.2 ps, TT 259.2 / 55.5, FF 223.3 / 48.6 on placement parasitics | r09, scripts/clock_tree.tcl |
+| SLVT | at most 25% of cells | 0.3% | r09, scripts/slvt_share.tcl |
+| Utilization | 44% (B 48%), about 1.4:1 | A: 44.6% at global route, core 255.420 x 183.060 um, die 257.580 x 185.220 um (47,709 um2) | r09, scripts/utilization.tcl |
+| Kept pins | B keeps A's west, east and south pins and the north order | 1,380 pins kept in the earlier outline; B not rebuilt since | r05 |
+| Layers | signals M1 to M7, power M8 and M9 | the detailed router of r08 used M2 to M7 only, and the supply pins are the M9 straps | r08 |
+| IR drop | at most 2.5% per rail | not run (needs a routed database) | |
+| DRC, LVS | clean | not run (no GDS) | |
+| Cells | about 48,000 placed (corrected to about 95,000) | 73,023 at synthesis, 86,630 at global route (taps left out) | r09 |
 
 ## What you need
 
@@ -55,22 +64,24 @@ The test command, which CI runs, is:
     make ci
 
 It runs the model's checks, `signoff run signoff/dmvr.toml --only
-lock,design,bench,mutants`, the flow through global placement of revision A,
-`signoff run --early` on the placed database, and the floorplan and scan
-check. It takes about 11 minutes on 8 threads. `make signoff`, the full
-sign-off of both revisions, does not exist yet because the flow does not
-reach GDS. Other targets:
+lock,design,bench,mutants,coverage`, the flow through global placement of
+revision A, `signoff run --early` on the placed database, and the
+floorplan and scan check. It took 596 s on a clean clone. Other targets:
 
 | Target | What it does |
 |---|---|
 | `make synth`, `make floorplan`, `make place` | one stage of revision A; `REV=b` for revision B |
-| `make cts`, `make global-route` | the clock tree and global routing (detailed routing is not run yet) |
+| `make cts`, `make global-route`, `make route` | the clock tree, global routing and detailed routing |
+| `make final` | the final database, DEF, netlist, SPEF and GDS |
+| `make handoff` | GDS, abstract LEF, a Liberty timing model per corner (each in its own session), netlist, SPEF, both SDC files and the pin map, in `build/handoff/` |
+| `make signoff` | both revisions to GDS, `signoff run` on each, then the own checks; passes only on `SIGNOFF PASS` and passing checks |
+| `make signoff-scripts` | the own checks (scan shift, four-state reset, utilization, SLVT, clock tree, kept pins) on `CHECK_STAGE`, `6_final` by default |
 | `make bench`, `make mutants`, `make early` | one sign-off step each |
 | `make model-cases` | checks the model's hand-worked cases and that the committed vector sets are what it generates |
-| `make signoff-scripts` | the project's own checks (scan shift, four-state reset, utilization, SLVT, clock tree, kept pins); `CHECK_STAGE` names the database, `6_final` by default, which the flow does not reach yet |
 
 Build results go to `build/`. Each stage is redone only when the content of
-its inputs changes.
+its inputs changes. Detailed routing of this design takes over two hours on
+8 threads and about 33 GB.
 
 ## Documents
 
