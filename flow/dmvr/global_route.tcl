@@ -27,6 +27,19 @@ set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
 global_route -congestion_report_file $reports/5_1_congestion_repair.rpt -verbose
+estimate_parasitics -global_routing
+flow_note_slack "routed again"
+
+# Repair what the new routes changed, with few enough cells that the
+# incremental router can place them
+global_route -start_incremental
+repair_timing -setup -verbose
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin -verbose
+set_dont_use $hold_cells
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_final.rpt
 global_connect
 estimate_parasitics -global_routing
 flow_note_slack "repaired"
