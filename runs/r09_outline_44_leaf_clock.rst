@@ -4,7 +4,7 @@ Revision A in the 44% outline, with a leaf stage of clock gate copies
 Revision A rebuilt from synthesis to global routing in the outline that the
 first routed database calls for (run r08), with the RTL, placement, clock
 tree and routing changes that each step showed to be needed. Final state on
-commit 1d66e30, with ``make REV=a global-route`` (8 threads).
+commit 0b3d91a, with ``make REV=a global-route`` (8 threads).
 
 Outline
 -------
@@ -87,25 +87,66 @@ Global route
 
 The first route had no overflow after five rounds. The incremental route
 after repair then stopped with ``GRT-0116`` once 663 hold buffers had gone
-in. The stage now routes again from scratch after repair:
+in. The stage now routes again from scratch after the repair, and then
+repairs a second time on the new routes, with an incremental route of the
+few changed nets:
 
 .. code-block:: text
 
-   [flow   92.3 s] routed: setup worst -337.4 ps, total -37502.6 ps, hold worst -31.4 ps, 89282 cells
-   [flow  678.9 s] repaired: setup worst -49.3 ps, total -363.8 ps, hold worst -26.7 ps, 90499 cells, 12302.8 um2
-   Total          7105371       1564328           22.02%             0 /  0 /  0
+   [flow   99.2 s] routed: setup worst -337.4 ps, total -37502.6 ps, hold worst -31.4 ps, 89282 cells, 12130.0 um2
+   [flow  626.7 s] routed again: setup worst -49.3 ps, total -363.8 ps, hold worst -26.7 ps, 90499 cells, 12302.8 um2
+   [flow  687.6 s] repaired: setup worst -0.5 ps, total -0.5 ps, hold worst 10.0 ps, 90581 cells, 12310.9 um2
+   Total          7105369       1569182           22.08%             0 /  0 /  0
 
-The worst path runs from the write unit's head register at the west end to
-``wd_in`` of the east chroma macro ``u_chroma_l1_p0``, about 230 um. A hold
-buffer (HB4xp67, 134 ps) sits right after the register, the wire takes four
-repeaters, and the macro is clocked 83 ps ahead of the launching register.
-Hold misses by 26.7 ps on a scan input in the read-out's FIFO, which the
-repair left after the reroute.
+Before the second repair, the worst path ran from the write unit's head
+register at the west end to ``wd_in`` of the east chroma macro
+``u_chroma_l1_p0``, about 230 um. A hold buffer (HB4xp67, 134 ps) sat right
+after the register, where it serves the near luma macros of the same net,
+the wire took four repeaters, and the macro was clocked 83 ps ahead of the
+launching register. Hold missed by 26.7 ps on a scan input in the read-out's
+FIFO. The second repair closed both to -0.5 ps and +10.0 ps.
+
+On this database: 86,712 standard cells of 12,198 um2 (taps left out),
+44.58% utilization, 0.3% SLVT, and the scan shift simulation passes through
+all 16 chains of 11,453 flops. The four-state reset simulation passes on
+the synthesized netlist.
+
+Sign-off run on the global-route database
+-----------------------------------------
+
+``signoff run`` of every check, with ``files.odb`` pointed at this
+database in a copy of the configuration (the committed one names the final
+database, which does not exist yet), took 6 minutes on 6 jobs:
+
+.. code-block:: text
+
+   SIGNOFF FAIL dmvr-a (not signed off): 14 passed; failed: routing, power, ir, drc, lvs, corners,
+   parasitics, slack, clocks, electrical, sdc, constrained, exceptions, record
+
+Design, bench, coverage, mutants, gate-level simulation (synthesized and
+this netlist, three random starts and all ones), size, equivalence with the
+synthesized netlist, the RTL comparison (5 of 38,457 points on 20,000
+random cycles, the rest proved), structure, crossings, placement, macros
+and grid passed, and the goals (53 and 49 cycles). The copies of the clock
+gates were proved as enables. Every failure comes from the missing detailed
+routing: no routed net to extract, so no timing, power or IR drop, open
+nets in the routing check, and no GDS for DRC and LVS. ``record`` has no
+row until a full run is recorded.
+
+Detailed routing, trial
+-----------------------
+
+Detailed routing was started on the database before the second repair, to
+see whether the density strips help the router. Its first pass left 50,461
+markers in 16.3 minutes, against 54,309 in r08, with the same mix (12,114
+end-of-line keep-out markers on M2, against 13,113). The strips therefore
+change little, and the markers are spread over the band rather than held
+in the strips. The trial was stopped after that pass, because its database
+had been replaced.
 
 Not done
 --------
 
-Detailed routing was not started on this database, because setup and hold
-are not nearly met and the routing of r08 was still running. Next: launch
-the chroma write data from registers nearer the east pairs or clock the
-east macros later, then route.
+Detailed routing of the repaired database, which takes about three hours
+on 8 threads at r08's rate, and everything after it: GDS, extraction, the
+full sign-off run, the hand-off views and revision B's routing.

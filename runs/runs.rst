@@ -100,12 +100,12 @@ this table.
      - 12,026
      - 86,190
    * - r09_outline_44_leaf_clock
-     - 1d66e30
+     - 0b3d91a
      - global route
-     - -49.3
-     - -0.36
-     - -26.7
+     - -0.5
+     - -0.0005
+     - +10.0
      - 0
      - not run
-     - 12,190
-     - 86,630
+     - 12,198
+     - 86,712

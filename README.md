@@ -13,7 +13,7 @@ two outlines (revision A, and a shorter revision B) from one frozen netlist.
 
 The block is **not signed off**. The RTL is frozen (below). Revision A is
 built by `make` from synthesis to global routing in the outline that gives
-44% utilization, with setup at -49.3 ps and hold at -26.7 ps on the
+44% utilization, with setup at -0.5 ps and hold at +10.0 ps on the
 global-route estimate (run r09). The first detailed routing, in the
 earlier 42% outline (run r08), was stopped after 12 passes with 497 router
 markers left, so no routed database, GDS, extracted timing, power, IR drop,
@@ -36,18 +36,18 @@ revision A's netlist of this RTL.
 | Window latency | first window row within 64 cycles of the last reference row | 49 cycles | bench workload |
 | Mutants | 26 of 30 and 14 of 20 caught | 27 of 30, 19 of 20 (the four survivors change nothing at the ports, see the plan) | `make ci` |
 | Coverage | 90% of lines and branches | 99.7% of lines, 99.1% of branches | `make ci` |
-| Equivalence | final netlist equal to the synthesized one and the RTL | proved on the global-routed netlist (5 of 38,457 points by 20,000 random cycles) | sign-off equiv and rtl, run r09 |
-| Core clock setup | 909 ps at SS, 0.63 V, 100 C, 5% OCV | -49.3 ps at global route (estimate) | r09 |
-| Hold | at SS, TT and FF | -26.7 ps at global route (estimate) | r09 |
+| Equivalence | final netlist equal to the synthesized one and the RTL | proved on the global-routed netlist, clock gate copies included (5 of 38,457 points by 20,000 random cycles) | sign-off equiv and rtl, run r09 |
+| Core clock setup | 909 ps at SS, 0.63 V, 100 C, 5% OCV | -0.5 ps at global route (estimate) | r09 |
+| Hold | at SS, TT and FF | +10.0 ps at SS and FF at global route (estimate) | r09 |
 | Fabric clock | 2.5 ns | met at placement (+788 ps) | r02 |
 | Clock tree | insertion at most 350 ps, skew at most 80 ps | SS 327.7 / 69.2 ps, TT 259.2 / 55.5, FF 223.3 / 48.6 on placement parasitics | r09, scripts/clock_tree.tcl |
 | SLVT | at most 25% of cells | 0.3% | r09, scripts/slvt_share.tcl |
-| Utilization | 44% (B 48%), about 1.4:1 | A: 44.6% at global route, core 255.420 x 183.060 um, die 257.580 x 185.220 um (47,709 um2) | r09, scripts/utilization.tcl |
+| Utilization | 44% (B 48%), about 1.4:1 | A: 44.58% at global route, core 255.420 x 183.060 um, die 257.580 x 185.220 um (47,709 um2) | r09, scripts/utilization.tcl |
 | Kept pins | B keeps A's west, east and south pins and the north order | 1,380 pins kept in the earlier outline; B not rebuilt since | r05 |
 | Layers | signals M1 to M7, power M8 and M9 | the detailed router of r08 used M2 to M7 only, and the supply pins are the M9 straps | r08 |
 | IR drop | at most 2.5% per rail | not run (needs a routed database) | |
 | DRC, LVS | clean | not run (no GDS) | |
-| Cells | about 48,000 placed (corrected to about 95,000) | 73,023 at synthesis, 86,630 at global route (taps left out) | r09 |
+| Cells | about 48,000 placed (corrected to about 95,000) | 73,023 at synthesis, 86,712 at global route (taps left out) | r09 |
 
 ## What you need
 
