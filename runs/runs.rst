@@ -109,3 +109,13 @@ this table.
      - not run
      - 12,198
      - 86,712
+   * - r10_revision_b_global_route
+     - 0b3d91a
+     - global route (rev. B)
+     - +0.1
+     - 0.0
+     - +8.8
+     - 0
+     - not run
+     - 12,104
+     - 86,166

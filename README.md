@@ -18,8 +18,9 @@ global-route estimate (run r09). The first detailed routing, in the
 earlier 42% outline (run r08), was stopped after 12 passes with 497 router
 markers left, so no routed database, GDS, extracted timing, power, IR drop,
 DRC or LVS exists yet, and `make final`, `make handoff` and `make signoff`
-have not yet run to the end. `signoff/pending` lists every open item with
-its figure.
+have not yet run to the end. Revision B is built from revision A's
+netlist to global routing (run r10). `signoff/pending` lists every open
+item with its figure.
 
 ## RTL freeze
 
@@ -42,8 +43,8 @@ revision A's netlist of this RTL.
 | Fabric clock | 2.5 ns | met at placement (+788 ps) | r02 |
 | Clock tree | insertion at most 350 ps, skew at most 80 ps | SS 327.7 / 69.2 ps, TT 259.2 / 55.5, FF 223.3 / 48.6 on placement parasitics | r09, scripts/clock_tree.tcl |
 | SLVT | at most 25% of cells | 0.3% | r09, scripts/slvt_share.tcl |
-| Utilization | 44% (B 48%), about 1.4:1 | A: 44.58% at global route, core 255.420 x 183.060 um, die 257.580 x 185.220 um (47,709 um2) | r09, scripts/utilization.tcl |
-| Kept pins | B keeps A's west, east and south pins and the north order | 1,380 pins kept in the earlier outline; B not rebuilt since | r05 |
+| Utilization | 44% (B 48%), about 1.4:1 | A: 44.58% at global route, core 255.420 x 183.060 um, die 257.580 x 185.220 um (47,709 um2); B: 48.38%, die 257.580 x 176.040 um | r09, r10, scripts/utilization.tcl |
+| Kept pins | B keeps A's west, east and south pins and the north order | all 1,380 pins kept, and both trees within the limits (B: SS 315.0 / 73.8 ps) | r10, scripts/kept_pins.tcl |
 | Layers | signals M1 to M7, power M8 and M9 | the detailed router of r08 used M2 to M7 only, and the supply pins are the M9 straps | r08 |
 | IR drop | at most 2.5% per rail | not run (needs a routed database) | |
 | DRC, LVS | clean | not run (no GDS) | |
