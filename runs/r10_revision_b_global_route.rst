@@ -2,7 +2,7 @@ Revision B in the shorter outline, to global routing
 ====================================================
 
 Revision B rebuilt from revision A's scan netlist of run r09 on commit
-84c9206, with ``make REV=b global-route`` (8 threads). Its core is 255.420 x
+0b3d91a, with ``make REV=b global-route`` (8 threads). Its core is 255.420 x
 173.880 um, the north strip 9.180 um (5% of revision A's height rounded to a
 pair of rows), and the die 257.580 x 176.040 um (45,344 um2).
 
