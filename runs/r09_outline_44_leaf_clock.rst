@@ -144,6 +144,20 @@ change little, and the markers are spread over the band rather than held
 in the strips. The trial was stopped after that pass, because its database
 had been replaced.
 
+A second trial routed the repaired database for two passes on 12 threads
+(a copy of the stage script with ``-droute_end_iter 1``), to reach the
+final stage early: 50,445 markers after pass 0 and 14,188 after pass 1, in
+28 minutes. It then stopped in the row fill, before writing its database:
+
+.. code-block:: text
+
+   [flow 1703.8 s] detailed routing done
+   [ERROR DPL-0050] No fillers found for LVTN.
+
+The flow filled with RVT fillers only, and the LVT cells' implant needs
+LVT fill beside them. The fill list now holds the fillers of every Vt.
+Run r08 would have stopped at the same step.
+
 Not done
 --------
 

@@ -134,4 +134,9 @@ set hold_margin 10
 set hold_cells {HB*_ASAP7_75t_*}
 
 # Routing
-set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Fill in every Vt, because the filler must match the implant of the cells
+# beside it (DPL-0050 with RVT fill alone)
+set filler_cells {}
+foreach vt {L R SL} {
+  lappend filler_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
