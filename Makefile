@@ -169,9 +169,9 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb
 	  --output $(FLOW_BUILD)/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(FLOW_BUILD)
 	$(call run,6_gds,env GDS_ALLOW_EMPTY='fakeram7_.*' klayout -zz -rd design_name=$(BLOCK) \
 	  -rd in_def=$(FLOW_BUILD)/6_final.def -rd in_files="$(GDS_CELLS)" -rd seal_file= \
-	  -rd out_file=$@.tmp -rd tech_file=$(FLOW_BUILD)/klayout.lyt -rd layer_map= \
+	  -rd out_file=$(FLOW_BUILD)/6_final.tmp.gds -rd tech_file=$(FLOW_BUILD)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py)
-	mv $@.tmp $@
+	mv $(FLOW_BUILD)/6_final.tmp.gds $@
 
 # ----------------------------------------------------------------------------
 # Hand-off views: GDS, abstract, a timing model per corner (each in its own
