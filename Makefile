@@ -327,9 +327,10 @@ signoff:
 	$(MAKE) --no-print-directory signoff-scripts || status=1; \
 	exit $$status
 
+# RECORD=1 writes the run's figures to runs/signoff.csv, to be committed
 signoff-run:
 	@mkdir -p build/signoff
-	status=0; $(SIGNOFF) --out build/signoff/full_$(REV) 2>&1 | tee build/signoff/full_$(REV).log || status=$$?; \
+	status=0; $(SIGNOFF) $(if $(RECORD),--record) --out build/signoff/full_$(REV) 2>&1 | tee build/signoff/full_$(REV).log || status=$$?; \
 	  verdict=$$(grep -E '^SIGNOFF [A-Z]+' build/signoff/full_$(REV).log | tail -1 || true); \
 	  echo "[signoff] revision $(REV): $${verdict:-no verdict}, exit $$status"; \
 	  echo "$$verdict" | grep -q -E '^SIGNOFF PASS'
