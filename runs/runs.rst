@@ -3,7 +3,8 @@ Runs
 
 One row per run that decided something, newest last. Figures are at the slow
 corner (SS, 0.63 V, 100 C) with 5% derates and 25 ps setup uncertainty,
-before routing from the global-route estimate. Each run's record is beside
+before routing from the global-route estimate, after it from the extracted
+parasitics (sign-off's figures, run r11 on). Each run's record is beside
 this table.
 
 .. list-table::
@@ -119,3 +120,13 @@ this table.
      - not run
      - 12,104
      - 86,166
+   * - r11_first_routed_database
+     - 14f7c95 (GDS 88bbf47)
+     - GDS, full sign-off: FAIL (extracted figures)
+     - -78.4
+     - -26.4
+     - -14.4 (shift), -1.4 (func)
+     - 0
+     - 0 router markers; 162 deck markers in 99 windows
+     - 12,198
+     - 86,712

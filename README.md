@@ -9,18 +9,22 @@ luma and chroma windows at the refined position to motion compensation. It
 is one flat block, `dmvr`, in ASAP7 at 1.1 GHz, with 14 SRAM macros, built in
 two outlines (revision A, and a shorter revision B) from one frozen netlist.
 
-![Revision A after placement in the 44% outline (run r09)](runs/r09_place.png)
+![Revision A after detailed routing in the 44% outline (run r11)](runs/r11_route.png)
 
 The block is **not signed off**. The RTL is frozen (below). Revision A is
-built by `make` from synthesis to global routing in the outline that gives
-44% utilization, with setup at -0.5 ps and hold at +10.0 ps on the
-global-route estimate (run r09). The first detailed routing, in the
-earlier 42% outline (run r08), was stopped after 12 passes with 497 router
-markers left, so no routed database, GDS, extracted timing, power, IR drop,
-DRC or LVS exists yet, and `make final`, `make handoff` and `make signoff`
-have not yet run to the end. Revision B is built from revision A's
-netlist to global routing (run r10). `signoff/pending` lists every open
-item with its figure.
+built by `make` from synthesis through detailed routing to GDS in the
+outline that gives 44% utilization (run r11): the router ends with no
+marker, and the first full `signoff run` on that database gives SIGNOFF
+FAIL. Function, equivalence, structure, crossings, placement, macros,
+routing, LVS (metal and vias traced to the cells' pins), parasitics,
+corners, clocks and the constraints checks pass. Open: setup misses by
+78.4 ps after extraction and hold by up to 14.4 ps, 195 pins break the
+slew limit at SS, the deck finds 162 markers of two rules, the static IR
+drop is 14.5% in the channels between the macro pairs, and the clock skew
+at SS is 87.2 ps against 80 by the own check. The flow has no repair round
+on the routed database yet. Revision B is built from revision A's netlist
+to global routing only (run r10). `signoff/pending` lists every open item
+with its figure.
 
 ## RTL freeze
 
@@ -32,23 +36,24 @@ revision A's netlist of this RTL.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Function | bit-exact to the standard's DMVR rules | the bench passes all 12 runs on the RTL, and on the synthesized and global-routed netlists from random starts | sign-off bench and gatesim, run r09 |
+| Function | bit-exact to the standard's DMVR rules | the bench passes all 12 runs on the RTL, and on the synthesized and routed netlists from random starts | sign-off bench and gatesim, run r11 |
 | Throughput | one 16x16 subblock every 64 cycles | 53 cycles | bench workload |
 | Window latency | first window row within 64 cycles of the last reference row | 49 cycles | bench workload |
 | Mutants | 26 of 30 and 14 of 20 caught | 27 of 30, 19 of 20 (the four survivors change nothing at the ports, see the plan) | `make ci` |
 | Coverage | 90% of lines and branches | 99.7% of lines, 99.1% of branches | `make ci` |
-| Equivalence | final netlist equal to the synthesized one and the RTL | proved on the global-routed netlist, clock gate copies included (5 of 38,457 points by 20,000 random cycles) | sign-off equiv and rtl, run r09 |
-| Core clock setup | 909 ps at SS, 0.63 V, 100 C, 5% OCV | -0.5 ps at global route (estimate) | r09 |
-| Hold | at SS, TT and FF | +10.0 ps at SS and FF at global route (estimate) | r09 |
+| Equivalence | final netlist equal to the synthesized one and the RTL | proved on the routed netlist, clock gate copies included (5 of 38,457 points by 20,000 random cycles) | sign-off equiv and rtl, run r11 |
+| Core clock setup | 909 ps at SS, 0.63 V, 100 C, 5% OCV | missed: -78.4 ps extracted, 1,058 endpoints (-0.5 ps on the global-route estimate, r09) | r11 |
+| Hold | at SS, TT and FF | missed: -1.4 ps in func (one scan input), -10.8 to -14.4 ps in shift (reset input to its synchroniser) | r11 |
 | Fabric clock | 2.5 ns | met at placement (+788 ps) | r02 |
-| Clock tree | insertion at most 350 ps, skew at most 80 ps | SS 327.7 / 69.2 ps, TT 259.2 / 55.5, FF 223.3 / 48.6 on placement parasitics | r09, scripts/clock_tree.tcl |
-| SLVT | at most 25% of cells | 0.3% | r09, scripts/slvt_share.tcl |
-| Utilization | 44% (B 48%), about 1.4:1 | A: 44.58% at global route, core 255.420 x 183.060 um, die 257.580 x 185.220 um (47,709 um2); B: 48.38%, die 257.580 x 176.040 um | r09, r10, scripts/utilization.tcl |
+| Clock tree | insertion at most 350 ps, skew at most 80 ps | extracted: SS 331.7 / 87.2 ps (skew missed), TT 265.9 / 68.5, FF 232.0 / 58.2 | r11, scripts/clock_tree.tcl |
+| SLVT | at most 25% of cells | 0.34% on the routed database | r11, scripts/slvt_share.tcl |
+| Utilization | 44% (B 48%), about 1.4:1 | A: 44.58% on the routed database, core 255.420 x 183.060 um, die 257.580 x 185.220 um (47,709 um2); B: 48.38%, die 257.580 x 176.040 um | r11, r10, scripts/utilization.tcl |
 | Kept pins | B keeps A's west, east and south pins and the north order | all 1,380 pins kept, and both trees within the limits (B: SS 315.0 / 73.8 ps) | r10, scripts/kept_pins.tcl |
-| Layers | signals M1 to M7, power M8 and M9 | the detailed router of r08 used M2 to M7 only, and the supply pins are the M9 straps | r08 |
-| IR drop | at most 2.5% per rail | not run (needs a routed database) | |
-| DRC, LVS | clean | not run (no GDS) | |
-| Cells | about 48,000 placed (corrected to about 95,000) | 73,023 at synthesis, 86,712 at global route (taps left out) | r09 |
+| Layers | signals M1 to M7, power M8 and M9 | the router used M2 to M7 only (920,791 um of wire), and the supply pins are the M9 straps | r11 |
+| IR drop | at most 2.5% per rail | missed: VDD 14.5%, VSS 6.0%, static, in the channels between macro pairs (core band under 3%) | r11 |
+| DRC, LVS | clean | LVS passes (traced, no device deck in the kit); DRC: 126 M6.W.2 and 36 V7.M7.EN.1 markers in 99 of 494 windows | r11 |
+| Cells | about 48,000 placed (corrected to about 95,000) | 73,023 at synthesis, 86,712 routed (taps and fill left out) | r11 |
+| Power | | 102.76 mW (sign-off's workload, TT) | r11 |
 
 ## What you need
 
@@ -81,8 +86,10 @@ floorplan and scan check. It took 596 s on a clean clone. Other targets:
 | `make model-cases` | checks the model's hand-worked cases and that the committed vector sets are what it generates |
 
 Build results go to `build/`. Each stage is redone only when the content of
-its inputs changes. Detailed routing of this design takes over two hours on
-8 threads and about 33 GB.
+its inputs changes. Synthesis to global routing takes about 37 minutes, and
+detailed routing 1 h 42 min on 8 threads at a peak of 32 GB (run r11).
+`make REV=a signoff-run RECORD=1` writes the run's figures to
+`runs/signoff.csv`, which is committed.
 
 ## Documents
 
