@@ -100,7 +100,8 @@ this run and fails nothing now; those rows were removed. LVS traced the
 GDS's metal and vias to the cells' pins (the kit has no LVS deck) and
 matched. The OPEN items stay in signoff/pending with these figures.
 
-The drop lies in the channels between the macro pairs. From
+The drop lies in the gaps between the macro pairs (x 77.8 to 90.5 um and
+167.1 to 179.8 um), north and south of the band. From
 ``ir/VDD.voltage.csv``, the worst drop per 20 x 26 um tile, in percent,
 north up:
 
@@ -117,9 +118,11 @@ north up:
     20   0.6    -    0.6    7.1  0.6   0.6    6.7  0.6    -    0.6
      0    -     -     -     7.9   -     -     7.5   -     -     -
 
-The core band stays under 3%. The rows in the two channels between the
-macro pairs are fed only along their M1 rails from the band, so the grid
-needs straps down into those channels.
+The core band stays under 3%. A script that read the routed database's
+supply wires found, in the north gap at x 78 to 90 um above y 140 um, only
+two M5 and two M8 shapes per net over the rows' M1 and M2 rails. The
+cause was not traced further. The grid needs more straps into those gaps,
+or the gaps no rows.
 
 Own checks on the routed database
 ---------------------------------

@@ -20,7 +20,7 @@ routing, LVS (metal and vias traced to the cells' pins), parasitics,
 corners, clocks and the constraints checks pass. Open: setup misses by
 78.4 ps after extraction and hold by up to 14.4 ps, 195 pins break the
 slew limit at SS, the deck finds 162 markers of two rules, the static IR
-drop is 14.5% in the channels between the macro pairs, and the clock skew
+drop is 14.5% in the gaps between the macro pairs, and the clock skew
 at SS is 87.2 ps against 80 by the own check. The flow has no repair round
 on the routed database yet. Revision B is built from revision A's netlist
 to global routing only (run r10). `signoff/pending` lists every open item
@@ -50,7 +50,7 @@ revision A's netlist of this RTL.
 | Utilization | 44% (B 48%), about 1.4:1 | A: 44.58% on the routed database, core 255.420 x 183.060 um, die 257.580 x 185.220 um (47,709 um2); B: 48.38%, die 257.580 x 176.040 um | r11, r10, scripts/utilization.tcl |
 | Kept pins | B keeps A's west, east and south pins and the north order | all 1,380 pins kept, and both trees within the limits (B: SS 315.0 / 73.8 ps) | r10, scripts/kept_pins.tcl |
 | Layers | signals M1 to M7, power M8 and M9 | the router used M2 to M7 only (920,791 um of wire), and the supply pins are the M9 straps | r11 |
-| IR drop | at most 2.5% per rail | missed: VDD 14.5%, VSS 6.0%, static, in the channels between macro pairs (core band under 3%) | r11 |
+| IR drop | at most 2.5% per rail | missed: VDD 14.5%, VSS 6.0%, static, in the gaps between macro pairs (core band under 3%) | r11 |
 | DRC, LVS | clean | LVS passes (traced, no device deck in the kit); DRC: 126 M6.W.2 and 36 V7.M7.EN.1 markers in 99 of 494 windows | r11 |
 | Cells | about 48,000 placed (corrected to about 95,000) | 73,023 at synthesis, 86,712 routed (taps and fill left out) | r11 |
 | Power | | 102.76 mW (sign-off's workload, TT) | r11 |
