@@ -147,3 +147,14 @@ On placement parasitics the skew was 69.2 ps (run r09). Sign-off's clocks
 check passed. The SDC sets no clock-path slew limit, so clock slew was not
 measured. Kept pins could not be compared on routed databases, because
 revision B has not been routed.
+
+Hand-off views
+--------------
+
+``make REV=a handoff`` wrote the GDS, the abstract LEF, one Liberty model per
+corner, each from a session of its own, the netlist, the SPEF, both SDC files
+and the pin map in about 4 minutes. The first clock-to-output table entry
+of the three models differs as the corners should (329.2 ps slow, 229.7 ps
+typical, 172.5 ps fast), so the fast view does not carry slow delays. The
+views come from a database that misses setup, hold, slew and IR drop, so
+they serve for floorplanning the top only.
