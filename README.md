@@ -17,9 +17,12 @@ outline that gives 44% utilization (run r11): the router ends with no
 marker, and the first full `signoff run` on that database gives SIGNOFF
 FAIL. Function, equivalence, structure, crossings, placement, macros,
 routing, LVS (metal and vias traced to the cells' pins), parasitics,
-corners, clocks and the constraints checks pass. Open: setup misses by
+corners, clocks, power and the constraints checks pass every item; the run
+still lists them as failed, because their pending rows, written before the
+run, failed nothing, and those rows are now removed. Open: setup misses by
 78.4 ps after extraction and hold by up to 14.4 ps, 195 pins break the
-slew limit at SS, the deck finds 162 markers of two rules, the static IR
+slew limit at SS, the deck finds 162 markers of two rules in the 99 of
+494 windows it ran on, the static IR
 drop is 14.5% in the gaps between the macro pairs, and the clock skew
 at SS is 87.2 ps against 80 by the own check. The flow has no repair round
 on the routed database yet. Revision B is built from revision A's netlist
