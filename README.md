@@ -75,7 +75,7 @@ The test command, which CI runs, is:
 It runs the model's checks, `signoff run signoff/dmvr.toml --only
 lock,design,bench,mutants,coverage`, the flow through global placement of
 revision A, `signoff run --early` on the placed database, and the
-floorplan and scan check. It took 596 s on a clean clone. Other targets:
+floorplan and scan check. It took 694 s on a clean clone of commit 7f9c07c. Other targets:
 
 | Target | What it does |
 |---|---|
