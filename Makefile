@@ -50,7 +50,12 @@ define run
 	  echo "[make] $(1) done in $$seconds s"
 endef
 
-FLOW_LIB := flow/lib.tcl flow/scan.tcl $(BLOCK_FLOW)/setup.tcl
+# Each stamp lists the common settings and only the stage settings that
+# the stage reads, so that a clock tree setting reruns the flow from the
+# clock tree on, and a change of the wire estimate from placement on
+SETUP := flow/lib.tcl $(BLOCK_FLOW)/setup.tcl
+SETTINGS := $(BLOCK_FLOW)/settings
+PARASITICS := $(BLOCK_FLOW)/parasitics.tcl
 
 # ----------------------------------------------------------------------------
 # 1 Synthesis (revision B takes revision A's netlist)
@@ -59,7 +64,7 @@ FLOW_LIB := flow/lib.tcl flow/scan.tcl $(BLOCK_FLOW)/setup.tcl
 synth: $(SYNTH_BUILD)/1_synth.v
 
 $(SYNTH_BUILD)/1_synth.stamp: FORCE
-	$(call stamp,$(RTL_FILES) flow/synth.tcl flow/lib.tcl $(BLOCK_FLOW)/setup.tcl,$(RTL_FILES))
+	$(call stamp,$(RTL_FILES) flow/synth.tcl $(SETUP) $(SETTINGS)/synthesis.tcl,$(RTL_FILES))
 
 $(SYNTH_BUILD)/1_synth.v: $(SYNTH_BUILD)/1_synth.stamp
 	$(call run,1_synth,env STAGE_DIR=$(SYNTH_BUILD) yosys -c flow/synth.tcl)
@@ -83,7 +88,7 @@ endif
 FLOORPLAN_INPUTS += $(SYNTH_BUILD)/sync_first_stages.txt $(SYNTH_BUILD)/scan_exclude.txt
 
 $(FLOW_BUILD)/2_floorplan.stamp: $(FLOORPLAN_INPUTS) FORCE
-	$(call stamp,$(FLOORPLAN_INPUTS) $(FLOW_LIB) \
+	$(call stamp,$(FLOORPLAN_INPUTS) $(SETUP) flow/scan.tcl $(SETTINGS)/floorplan.tcl \
 	  $(BLOCK_FLOW)/floorplan.tcl $(BLOCK_FLOW)/pins.tcl $(BLOCK_FLOW)/pdn.tcl,$(REV))
 
 $(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/2_floorplan.stamp
@@ -97,13 +102,13 @@ global-place: $(FLOW_BUILD)/3_1_global_place.odb
 place: $(FLOW_BUILD)/3_place.odb
 
 $(FLOW_BUILD)/3_1_global_place.stamp: $(FLOW_BUILD)/2_floorplan.odb FORCE
-	$(call stamp,$< $(SDC) $(FLOW_LIB) $(BLOCK_FLOW)/global_place.tcl,$(SDC))
+	$(call stamp,$< $(SDC) $(SETUP) flow/scan.tcl $(SETTINGS)/placement.tcl $(PARASITICS) $(BLOCK_FLOW)/global_place.tcl,$(SDC))
 
 $(FLOW_BUILD)/3_1_global_place.odb: $(FLOW_BUILD)/3_1_global_place.stamp
 	$(call run,3_1_global_place,$(OPENROAD) $(BLOCK_FLOW)/global_place.tcl)
 
 $(FLOW_BUILD)/3_place.stamp: $(FLOW_BUILD)/3_1_global_place.odb FORCE
-	$(call stamp,$< $(SDC) $(FLOW_LIB) $(BLOCK_FLOW)/place.tcl flow/picture.tcl,$(SDC))
+	$(call stamp,$< $(SDC) $(SETUP) $(SETTINGS)/placement.tcl $(PARASITICS) $(BLOCK_FLOW)/place.tcl flow/picture.tcl,$(SDC))
 
 $(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/3_place.stamp
 	$(call run,3_place,$(OPENROAD) $(BLOCK_FLOW)/place.tcl)
@@ -117,7 +122,7 @@ $(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/3_place.stamp
 cts: $(FLOW_BUILD)/4_cts.odb
 
 $(FLOW_BUILD)/4_cts.stamp: $(FLOW_BUILD)/3_place.odb FORCE
-	$(call stamp,$< $(SDC) $(FLOW_LIB) $(BLOCK_FLOW)/cts.tcl,$(SDC))
+	$(call stamp,$< $(SDC) $(SETUP) flow/scan.tcl $(SETTINGS)/clock_tree.tcl $(PARASITICS) $(BLOCK_FLOW)/cts.tcl,$(SDC))
 
 $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/4_cts.stamp
 	$(call run,4_cts,$(OPENROAD) $(BLOCK_FLOW)/cts.tcl)
@@ -130,13 +135,13 @@ global-route: $(FLOW_BUILD)/5_1_global_route.odb
 route: $(FLOW_BUILD)/5_2_route.odb
 
 $(FLOW_BUILD)/5_1_global_route.stamp: $(FLOW_BUILD)/4_cts.odb FORCE
-	$(call stamp,$< $(SDC) $(FLOW_LIB) $(BLOCK_FLOW)/global_route.tcl,$(SDC))
+	$(call stamp,$< $(SDC) $(SETUP) $(PARASITICS) $(BLOCK_FLOW)/global_route.tcl,$(SDC))
 
 $(FLOW_BUILD)/5_1_global_route.odb: $(FLOW_BUILD)/5_1_global_route.stamp
 	$(call run,5_1_global_route,$(OPENROAD) $(BLOCK_FLOW)/global_route.tcl)
 
 $(FLOW_BUILD)/5_2_route.stamp: $(FLOW_BUILD)/5_1_global_route.odb FORCE
-	$(call stamp,$< $(SDC) $(FLOW_LIB) $(BLOCK_FLOW)/detail_route.tcl,$(SDC))
+	$(call stamp,$< $(SDC) $(SETUP) $(BLOCK_FLOW)/detail_route.tcl,$(SDC))
 
 $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_2_route.stamp
 	$(call run,5_2_route,$(OPENROAD) $(BLOCK_FLOW)/detail_route.tcl)
@@ -148,7 +153,7 @@ $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_2_route.stamp
 final: $(FLOW_BUILD)/6_final.gds
 
 $(FLOW_BUILD)/6_final.stamp: $(FLOW_BUILD)/5_2_route.odb FORCE
-	$(call stamp,$< $(SDC) $(FLOW_LIB) $(BLOCK_FLOW)/final.tcl flow/picture.tcl,$(SDC))
+	$(call stamp,$< $(SDC) $(SETUP) $(BLOCK_FLOW)/final.tcl flow/picture.tcl,$(SDC))
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_final.stamp
 	$(call run,6_final,$(OPENROAD) $(BLOCK_FLOW)/final.tcl)

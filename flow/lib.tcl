@@ -56,13 +56,7 @@ proc flow_read_sdc {} {
   # Free the scan enable that the functional constraints hold at 0, so that
   # repair buffers its net and shift paths are timed and repaired too.
   unset_case_analysis [get_ports scan_en]
-  source $::platform/setRC.tcl
-  set_wire_rc -clock -layer $::clock_wire_layer
-
-  # Give M8 and M9 the extraction rules' resistance, which the platform
-  # leaves out and without which the grid analysis stops (PSM-0021).
-  set_layer_rc -layer M8 -resistance 8.4e-3
-  set_layer_rc -layer M9 -resistance 8.9e-3
+  source $::env(FLOW_DIR)/$::design/parasitics.tcl
   set_routing_layers -signal [join $route_layers -] -clock [join $clock_layers -]
   flow_note "read [file tail $::env(SDC)]"
   return $messages

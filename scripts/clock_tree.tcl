@@ -110,10 +110,7 @@ proc measure_session {mode corner} {
   read_sdc [mode_sdc $mode]
   rename set_max_transition {}
   rename sdc_set_max_transition set_max_transition
-  source $platform/setRC.tcl
-  if {[info exists clock_wire_layer]} {
-    set_wire_rc -clock -layer $clock_wire_layer
-  }
+  source [file join $::root flow dmvr parasitics.tcl]
 
   # OpenSTA passes no rising edge through an ICG whose SE is held at 1, which
   # leaves gated registers without a clock. The clock path is the same with
@@ -136,8 +133,7 @@ proc measure_session {mode corner} {
   } else {
     estimate_parasitics -placement
     set parasitics "estimated"
-    set layer [expr {[info exists clock_wire_layer] ? "clock wires on $clock_wire_layer" : "the platform's clock wires"}]
-    puts "  parasitics estimated from placement with $layer (no SPEF given)"
+    puts "  parasitics estimated from placement with clock wires on $clock_wire_layer (no SPEF given)"
   }
 
   # Sinks: every register and macro clock pin, on its active edge

@@ -23,8 +23,8 @@ if {$revision eq "a"} {
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Size the core for the target utilization at the set aspect, no narrower
-# than the macro rows
+# Report the plan's sizing from the synthesized area against the outline
+# that the settings fix
 set row_master [[ord::get_db] findMaster fakeram7_64x256]
 set macro_width [expr {[$row_master getWidth] / double($dbu)}]
 set macro_height [expr {[$row_master getHeight] / double($dbu)}]
@@ -32,22 +32,15 @@ set pair_width [expr {2 * $macro_width + $channel_width}]
 set macro_area [flow_area macros]
 set routed_area [expr {$synth_area * $routed_growth}]
 set core_area [expr {$routed_area / $target_utilization + $macro_area}]
-set height_a [expr {ceil(sqrt($core_area / $aspect) / (2 * $row_height) - 1e-6) * 2 * $row_height}]
-set core_width [expr {max(3 * $pair_width, $core_area / $height_a)}]
-set core_width [expr {ceil($core_width / $site_width - 1e-6) * $site_width}]
-set north_strip [expr {round($north_strip_fraction * $height_a / (2 * $row_height)) * 2 * $row_height}]
-if {$revision eq "b"} {
-  foreach {name value} [list core_width $core_width core_height $height_a north_strip $north_strip] {
-    if {abs([dict get $outline_a $name] - $value) > 0.001} {
-      error "revision A's $name is [dict get $outline_a $name], the settings now give $value"
-    }
-  }
+set height_a $core_height_a
+if {$core_width < 3 * $pair_width} {
+  error "the core is narrower than the three macro pairs ([format %.3f [expr {3 * $pair_width}]] um)"
 }
 set core_height [expr {$revision eq "b" ? $height_a - $north_strip : $height_a}]
 set free_area [expr {$core_width * $core_height - $macro_area}]
 flow_note [format "synthesized cell area %.1f um2, %.1f um2 expected when routed (x%.2f)" \
   $synth_area $routed_area $routed_growth]
-flow_note [format "macro area %.1f um2, core area for %.0f%% %.1f um2 at aspect %.2f" \
+flow_note [format "macro area %.1f um2, the plan's core area for %.0f%% %.1f um2 at aspect %.2f" \
   $macro_area [expr {100 * $target_utilization}] $core_area $aspect]
 flow_note [format "revision %s core %.3f x %.3f um (aspect %.3f), revision A height %.3f um, north strip %.3f um" \
   $revision $core_width $core_height [expr {$core_width / $core_height}] $height_a $north_strip]
