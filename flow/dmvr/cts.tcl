@@ -457,6 +457,23 @@ repair_timing -hold -hold_margin $hold_margin -verbose
 set_dont_use $hold_cells
 flow_note_slack "hold repaired"
 
+# Delay rst_n into the reset synchronizer's first stage. In shift the pin
+# is an input timed against clk, but the functional constraints that the
+# flow repairs hold it asynchronous, and run r11 missed its hold by up to
+# 14 ps at FF.
+foreach inst [flow_insts_of SDF*] {
+  if {[string match u_reset_sync.stage1* [$inst getName]]} {
+    error "the reset synchronizer's first stage is a scan flop"
+  }
+}
+set first_stage [lsearch -inline -glob [lmap inst [flow_insts_of DFF*] {$inst getName}] u_reset_sync.stage1*]
+if {$first_stage eq ""} {
+  error "no reset synchronizer first stage found"
+}
+insert_buffer -buffer_cell $reset_delay_cell -load_pins [get_pins $first_stage/D] \
+  -buffer_name reset_delay -net_name reset_delayed
+flow_note "rst_n delayed into $first_stage by $reset_delay_cell"
+
 # Count the hold buffers in front of each macro's inputs
 set fh [open $reports/4_cts_macro_hold.txt w]
 puts $fh "# macro, inputs, hold buffers in front of its inputs"

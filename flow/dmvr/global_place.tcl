@@ -33,6 +33,19 @@ flow_note "global placement done"
 # netlist that revision B starts from. Revision B keeps revision A's chains.
 if {$revision eq "a"} {
   scan_stitch $out/scan_chains.txt $::env(SYNTH_DIR)/sync_first_stages.txt
+
+  # Buffer the scan inputs, which had no loads when the ports were buffered
+  set block [ord::get_db_block]
+  foreach port [get_ports scan_in*] {
+    set name [get_full_name $port]
+    set net [[$block findBTerm $name] getNet]
+    set loads [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]
+    if {[llength $loads] == 1 && [string match BUF* [lindex $loads 0]]} continue
+    regsub -all {[][]} $name _ stem
+    insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] \
+      -buffer_name ${stem}buffer -net_name ${stem}buffered
+  }
+  flow_note "scan inputs buffered"
   write_verilog -remove_cells [list $tap_cell] $out/3_scan.v.tmp
   file rename -force $out/3_scan.v.tmp $out/3_scan.v
   flow_note "wrote 3_scan.v"
