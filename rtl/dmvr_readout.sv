@@ -138,7 +138,7 @@ module dmvr_readout
     logic                                         request_last;
     logic                                         granted;
     logic                                         ask;
-    logic [2:0]                                   reserved;
+    logic [3:0]                                   reserved;
     logic                                         read_valid;
     logic [5:0]                                   read_select;
     logic                                         read_first;
@@ -148,6 +148,12 @@ module dmvr_readout
     logic                                         mouth_first;
     logic                                         mouth_last;
     logic                                         mouth_chroma;
+    logic                                         pick_valid;
+    logic                                         pick_first;
+    logic                                         pick_last;
+    logic                                         pick_chroma;
+    logic                                         pick_clk;
+    logic [LUMA_ROW_SAMPLES-1:0][SAMPLE_BITS-1:0] picked;
     logic [2:0]                                   count;
     logic [1:0]                                   write_pointer;
     logic [LUMA_ROW_SAMPLES-1:0][SAMPLE_BITS-1:0] source_samples;
@@ -177,10 +183,10 @@ module dmvr_readout
     assign granted = request_valid && (window_select[x][3:0] & search_select[x]) == '0;
 
     // Ask for the next row once it is written and the FIFO has room.
-    // Rows in the request, read and mouth stages hold FIFO room too, and
-    // a row leaving this cycle frees one.
-    assign reserved = count + 3'(request_valid) + 3'(read_valid) + 3'(mouth_valid);
-    assign ask = fetching && (!request_valid || granted) && reserved < 3'(FIFO_ROWS) + 3'(pop) && written_rows_late[slot][x] > source_beat;
+    // Rows in the request, read, mouth and pick stages hold FIFO room too,
+    // and a row leaving this cycle frees one.
+    assign reserved = 4'(count) + 4'(request_valid) + 4'(read_valid) + 4'(mouth_valid) + 4'(pick_valid);
+    assign ask = fetching && (!request_valid || granted) && reserved < 4'(FIFO_ROWS) + 4'(pop) && written_rows_late[slot][x] > source_beat;
 
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -254,7 +260,35 @@ module dmvr_readout
     end
 
     assign mouth_chroma = mouth_select[5:4] != '0;
-    assign padded = {{2{SAMPLE_BITS'(0)}}, source_samples, {2{SAMPLE_BITS'(0)}}};
+
+    // Register the picked row beside the FIFO. The channel mouths span the
+    // die, so the row's wire and the column shift take a cycle each.
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        pick_valid <= 1'b0;
+      end else begin
+        pick_valid <= mouth_valid;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      pick_first <= mouth_first;
+      pick_last <= mouth_last;
+      pick_chroma <= mouth_chroma;
+    end
+
+    dmvr_clock_gate u_pick_gate (
+      .clk         (clk),
+      .enable      (mouth_valid || reset),
+      .test_enable (scan_en),
+      .gated_clk   (pick_clk)
+    );
+
+    always_ff @(posedge pick_clk) begin
+      picked <= source_samples;
+    end
+
+    assign padded = {{2{SAMPLE_BITS'(0)}}, picked, {2{SAMPLE_BITS'(0)}}};
 
     // Shift and clamp the columns.
     // Each output sample takes one of its five neighbours, picked from the
@@ -267,7 +301,7 @@ module dmvr_readout
         int base;
         int column;
         int source;
-        if (mouth_chroma) begin
+        if (pick_chroma) begin
           columns = narrow ? 7 : CHROMA_ROW_SAMPLES;
           base = p < CHROMA_ROW_SAMPLES ? 0 : CHROMA_ROW_SAMPLES;
           column = p - base;
@@ -284,7 +318,7 @@ module dmvr_readout
           source = columns - 1;
         end
         pick = '0;
-        if (column < columns && p < 2 * CHROMA_ROW_SAMPLES + int'(!mouth_chroma)) begin
+        if (column < columns && p < 2 * CHROMA_ROW_SAMPLES + int'(!pick_chroma)) begin
           pick[base + source - p + 2] = 1'b1;
         end
       end
@@ -304,7 +338,7 @@ module dmvr_readout
 
       dmvr_clock_gate u_entry_gate (
         .clk         (clk),
-        .enable      ((mouth_valid && write_pointer == 2'(i)) || reset),
+        .enable      ((pick_valid && write_pointer == 2'(i)) || reset),
         .test_enable (scan_en),
         .gated_clk   (entry_clk)
       );
@@ -321,8 +355,8 @@ module dmvr_readout
         logic last;
 
         always_ff @(posedge entry_clk) begin
-          first <= mouth_first;
-          last <= mouth_last;
+          first <= pick_first;
+          last <= pick_last;
         end
 
         assign entry_first[i] = first;
@@ -330,7 +364,7 @@ module dmvr_readout
       end
     end
 
-    assign count_next[x] = count + 3'(mouth_valid) - 3'(pop);
+    assign count_next[x] = count + 3'(pick_valid) - 3'(pop);
 
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -338,7 +372,7 @@ module dmvr_readout
         write_pointer <= '0;
       end else begin
         count <= count_next[x];
-        if (mouth_valid) begin
+        if (pick_valid) begin
           write_pointer <= write_pointer + 2'd1;
         end
       end
