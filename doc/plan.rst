@@ -236,6 +236,16 @@ accumulated about 17 cycles after its first is issued. The argmin then
 decides the early termination in one cycle. Rows of the next passes issued
 meanwhile are discarded if the refinement ends.
 
+A window row passes five stages of the read-out: the request, the bank
+read, the channel mouth, the pick and the shift. The pick stage registers
+the row chosen from the list's six banks beside the read-out, because the
+channel mouths span the die. With the bank select, the row's wire and the
+column shift in one cycle, run r11 missed setup by 78 ps. The shift stage
+clamps the columns and writes the row into the list's 4-row FIFO. A row
+holds its FIFO room from its request on, so with four stages in flight a
+list reads four rows in five cycles, and a 34-row window in about 43. The
+workload run measures 59 cycles of window latency against the limit of 64.
+
 Floorplan
 ---------
 
