@@ -11,6 +11,11 @@ set ::clock_tree_built 1
 flow_read_sdc
 set_dont_use $dont_use
 
+# Legalize as far as across half a macro. Repair buffers long wires over the
+# macros, and a buffer over a north macro's middle lies 23 um from a row,
+# beyond the detailed placer's default reach (DPL-0036 in run r12).
+set legal_reach {700 200}
+
 # Route without overflow, which stops the stage
 global_route -congestion_report_file $reports/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
@@ -24,7 +29,7 @@ repair_timing -setup -verbose
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -verbose
 set_dont_use $hold_cells
-detailed_placement
+detailed_placement -max_displacement $legal_reach
 check_placement -verbose
 global_route -congestion_report_file $reports/5_1_congestion_repair.rpt -verbose
 estimate_parasitics -global_routing
@@ -37,7 +42,7 @@ repair_timing -setup -verbose
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -verbose
 set_dont_use $hold_cells
-detailed_placement
+detailed_placement -max_displacement $legal_reach
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_final.rpt
 global_connect
