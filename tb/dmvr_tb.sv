@@ -861,6 +861,15 @@ module dmvr_tb;
     end
   endtask
 
+  // Count the windows with a reference hold
+  function automatic int holds_planned();
+    int count = 0;
+    for (int sb = 0; sb < st_n; sb++) begin
+      count += int'(st_hold_row[sb] >= 0);
+    end
+    return count;
+  endfunction
+
   // A hold stops the reference stream before a chosen row and keeps win_ready
   // at 1. The earlier windows must then leave, since a window may not wait for
   // a later subblock's reference window.
@@ -1536,9 +1545,30 @@ module dmvr_tb;
                held, received, sent);
     end
 
+    // Hold every later window as well, before luma row 12, the last luma row
+    // or chroma row 5 in turn. The eight window slots are reused in rotation
+    // and each keeps its own count of written rows, so the holds must reach
+    // every slot, with the slot's old window still in its banks.
+    begin
+      int first;
+      first = st_subblock_of[ref_count] + 1;
+      if (st_n - first < 2 * SLOTS) fatal($sformatf("backpressure: only %0d windows left to hold in every slot", st_n - first));
+      for (int sb = first; sb < st_n; sb++) begin
+        if (st_hold_row[sb] < 0) begin
+          case ((sb - first) % 3)
+            0: st_hold_row[sb] = 12;
+            1: st_hold_row[sb] = st_luma[sb] - 1;
+            default: st_hold_row[sb] = st_luma[sb] + 5;
+          endcase
+        end
+      end
+      $display("backpressure: holds added in subblocks %0d to %0d, %0d reference holds planned in all", first, st_n - 1, holds_planned());
+    end
+
     wait_drained("backpressure");
-    $display("backpressure: %0d reference holds of %0d cycles after luma row 21, %0d needed more time for earlier windows",
+    $display("backpressure: %0d reference holds of %0d cycles, %0d needed more time for earlier windows",
              holds_done, hold_cycles, holds_extended);
+    if (holds_done != holds_planned()) fail($sformatf("backpressure: %0d of %0d planned reference holds took place", holds_done, holds_planned()));
     $display("backpressure: at most %0d subblocks in flight", in_flight_max);
     counters_expect("after backpressure");
   endtask
