@@ -150,7 +150,8 @@ Findings
      - Each window read waits until the slot's written-row counter for that
        list and component covers the clamped row it reads.
      - ``backpressure`` (``ref_valid`` low for 100 cycles after luma
-       row 21)
+       row 21, then in every later window at luma row 12, the last luma row
+       or chroma row 5 in turn, so that every slot's read-out waits)
    * - R2
      - After a core reset in mid-window, the block drops the rest of the
        window and pairs the next new command with the next old window, and
