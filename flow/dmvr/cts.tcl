@@ -378,48 +378,67 @@ foreach inst $macro_clocks {
 global_connect
 detailed_placement
 
-# Move each tap by the measured error of the macro's arrival. A move also
-# loads the new tap's net, so keep the best tap seen for each macro.
-proc connect_tap {buffer tap} {
+# Move each tap by the measured error of the macro's arrival, and where no
+# other tap is nearer the target, resize the macro's buffer by one step. A
+# move also loads the new tap's net, so keep the best tap and size seen
+# for each macro.
+proc connect_tap {buffer tap master} {
   [$buffer findITerm A] disconnect
   [$buffer findITerm A] connect [[[lindex $tap 0] findITerm Y] getNet]
+  if {[[$buffer getMaster] getName] ne $master} {
+    $buffer swapMaster [[ord::get_db] findMaster $master]
+  }
 }
-for {set pass 0} {$pass < 4} {incr pass} {
+proc resize_step {master error} {
+  set sizes $::clock_macro_buffers
+  set index [lsearch -exact $sizes $master]
+  if {$error < 0 && $index > 0} {
+    return [lindex $sizes [expr {$index - 1}]]
+  }
+  if {$error > 0 && $index < [llength $sizes] - 1} {
+    return [lindex $sizes [expr {$index + 1}]]
+  }
+  return $master
+}
+for {set pass 0} {$pass < 6} {incr pass} {
   estimate_parasitics -placement
   set moved 0
   set updated {}
   foreach hanger $hangers {
-    lassign $hanger inst buffer tap mouth_x mouth_y best_tap best_error
+    lassign $hanger inst buffer tap mouth_x mouth_y best best_error
+    set master [[$buffer getMaster] getName]
     set error [expr {[pin_arrival $inst clk] - $target}]
-    if {$best_tap eq "" || abs($error) < abs($best_error)} {
-      set best_tap $tap
+    if {$best eq "" || abs($error) < abs($best_error)} {
+      set best [list $tap $master]
       set best_error $error
     }
-    if {abs($error) > $macro_clock_tolerance && $pass < 3} {
+    if {abs($error) > $macro_clock_tolerance && $pass < 5} {
       set new_tap [best_tap [expr {[lindex $tap 1] - $error}] $mouth_x $mouth_y]
-      if {[lindex $new_tap 0] ne [lindex $tap 0]} {
-        connect_tap $buffer $new_tap
+      set new_master $master
+      if {[lindex $new_tap 0] eq [lindex $tap 0]} {
+        set new_master [resize_step $master $error]
+      }
+      if {[lindex $new_tap 0] ne [lindex $tap 0] || $new_master ne $master} {
+        connect_tap $buffer $new_tap $new_master
         set tap $new_tap
         incr moved
       }
     }
-    lappend updated [list $inst $buffer $tap $mouth_x $mouth_y $best_tap $best_error]
+    lappend updated [list $inst $buffer $tap $mouth_x $mouth_y $best $best_error]
   }
   set hangers $updated
-  flow_note "macro clock taps, pass $pass: $moved moved"
+  flow_note "macro clock taps, pass $pass: $moved moved or resized"
   if {$moved == 0} break
 }
 foreach hanger $hangers {
-  lassign $hanger inst buffer tap mouth_x mouth_y best_tap
-  if {[lindex $best_tap 0] ne [lindex $tap 0]} {
-    connect_tap $buffer $best_tap
-  }
+  lassign $hanger inst buffer tap mouth_x mouth_y best
+  connect_tap $buffer {*}$best
 }
 estimate_parasitics -placement
 foreach hanger $hangers {
-  lassign $hanger inst buffer tap mouth_x mouth_y best_tap
-  flow_note [format "%s clocked at %.1f ps from %s, target %.1f ps" [$inst getName] \
-    [pin_arrival $inst clk] [[lindex $best_tap 0] getName] $target]
+  lassign $hanger inst buffer tap mouth_x mouth_y best
+  flow_note [format "%s clocked at %.1f ps from %s through %s, target %.1f ps" [$inst getName] \
+    [pin_arrival $inst clk] [[lindex $best 0 0] getName] [lindex $best 1] $target]
 }
 flow_note "macro clock buffers placed"
 

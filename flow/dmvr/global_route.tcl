@@ -23,8 +23,10 @@ flow_note_slack "routed"
 
 # Repair on the routed parasitics, then route again from scratch. The
 # incremental router, which has no rounds to clear overflow, left 44%
-# congested after 663 hold buffers went in (GRT-0116).
-repair_design
+# congested after 663 hold buffers went in (GRT-0116). The slew margin
+# covers long nets with many loads, whose extracted slew ran up to half
+# again above the estimate (run r11: 492 ps against the 320 ps limit).
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -verbose
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -verbose
