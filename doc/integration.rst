@@ -1,0 +1,416 @@
+Caddisfly-DMVR integration
+==========================
+
+``dmvr`` is a flat hardened block in ASAP7 that runs at 1.1 GHz and holds 14
+SRAM macros. It comes in two outlines built from one netlist: revision A,
+and revision B with a 9.180 um strip removed along the north edge. This page
+gives what you need to place the block in the top, connect its pins and
+supplies, balance your clock trees with the block's tree, and time its
+ports.
+
+Each figure below names the run that produced it. Run r11 is revision A
+routed in detail and extracted, and run r10 is revision B taken to global
+routing only. The block is not signed off. Run r11's sign-off verdict is
+SIGNOFF FAIL, and these items are open: setup misses by 78.4 ps after
+extraction, hold misses by up to 14.4 ps, 195 pins exceed the slew limit
+at SS, the DRC deck reports 162 markers in the 99 of 494 windows that it
+ran on, the static IR drop is 14.5%, and the clock skew at SS is 87.2 ps
+against a limit of 80 ps. Revision B has not been routed in detail, so the
+figures that need its routed database are shown as not yet measured.
+
+Outlines
+--------
+
+The origin is the south-west corner of the die. Both revisions have the same
+width and the same 1.080 um margin between the die and the core on each
+side.
+
+========  ==========================  ==========================  =========  =====
+Revision  Die box (um)                Core box (um)               Die um2    Run
+========  ==========================  ==========================  =========  =====
+A         (0, 0) (257.580, 185.220)   (1.080, 1.080)              47,709     r11
+                                      (256.500, 184.140)
+B         (0, 0) (257.580, 176.040)   (1.080, 1.080)              45,344     r10
+                                      (256.500, 174.960)
+========  ==========================  ==========================  =========  =====
+
+The core is 255.420 x 183.060 um in revision A and 255.420 x 173.880 um in
+revision B. From revision A (run r11) to revision B (run r10), the north
+macro row moves 9.168 um south with the north edge, and the two
+refined-vector macros in the centre band move 4.6 um south. The south macro
+row stays where it is. The cells are placed anew in each revision.
+
+Pins
+----
+
+The block has 1,380 signal pins. Each one is a rectangle on the die edge,
+reaching into the die. Pins on M4 and M5 are 0.024 um wide and 0.192 um
+deep, and pins on M6 and M7 are 0.032 um wide and 0.256 um deep. Within each
+group of the table below, consecutive pins alternate between the group's
+two layers.
+
+The full list is in the pin map of the hand-off,
+``build/handoff/dmvr_<rev>/dmvr_pins.txt``, which ``make handoff`` copies
+from the flow. It has one line per pin, giving the name, the layer, and the
+x and y of the pin's centre in um. The table below summarizes it by edge,
+from run r11 for revision A and run r10 for revision B, which agree apart
+from the y of the north pins. The pitch is the mean, that is the span
+divided by the number of gaps between pins, all layers together. The pitch
+per layer is twice that.
+
+=====  ==============================  =====  ========  =====  =================
+Edge   Ports                           Pins   Layers    Pitch  Span (um)
+=====  ==============================  =====  ========  =====  =================
+West   ``ref_``                        466    M4, M6    0.163  y 50.064 to 126.012
+East   ``win_``                        562    M4, M6    0.135  y 50.064 to 126.012
+South  ``cmd_``                        98     M5, M7    0.752  x 33.804 to 106.768
+South  ``rst_n``                       1      M5               x 108.780
+South  ``scan_en``, ``scan_mode``,     18     M5, M7    1.000  x 109.776 to 126.780
+       ``scan_in``
+South  ``clk``                         1      M7               x 128.784
+South  ``hclk``                        1      M7               x 130.768
+South  ``scan_out``                    16     M5, M7    1.001  x 132.780 to 147.792
+South  ``hresetn``                     1      M5               x 148.812
+South  ``ahb_``                        86     M5, M7    0.859  x 150.780 to 223.760
+North  ``tmv_``                        130    M5, M7    0.543  x 119.532 to 189.520
+=====  ==============================  =====  ========  =====  =================
+
+Adjacent gaps vary around the mean. The closest same-layer neighbours are
+0.288 um (M4) and 0.320 um (M6) apart on the west edge, 0.240 um (M4) and
+0.256 um (M6) on the east edge, 1.056 um (M5) and 1.024 um (M7) on the north
+edge, and 1.488 um (M5) and 1.472 um (M7) on the south edge. The kit's track
+pitches are 0.048 um on M4 and M5 and 0.064 um on M6 and M7.
+
+Bits are in the following order. On the west edge, from north to south, are
+``ref_data[0]`` to ``[231]`` (list 0), then ``ref_valid``, ``ref_ready``,
+and ``ref_data[232]`` to ``[463]`` (list 1). On the east edge, from north to
+south, are ``win_data[0]`` to ``[231]``, then ``win_valid``, ``win_ready``,
+``win_mv[0]`` to ``[95]``, and ``win_data[232]`` to ``[463]``. On the south
+and north edges the groups run from west to east in the order of the table,
+and each bus starts with bit 0 at its west end.
+
+Revision B keeps all 466 west, 562 east and 222 south pins at the same
+coordinates as revision A. Its 130 north pins keep their x coordinates and
+their order, and lie on the new edge, 9.180 um lower.
+
+========  =====================  =====================  =====
+Revision  North pin centres, M5  North pin centres, M7  Run
+========  =====================  =====================  =====
+A         y 185.124              y 185.092              r11
+B         y 175.944              y 175.912              r10
+========  =====================  =====================  =====
+
+Layers and keep-outs
+--------------------
+
+Within its die, the block uses all metal layers. Signals are routed on M1
+to M7, and power is on M8 and M9, with straps and rails on the lower layers
+as well.
+
+=====  =========================================  ==========================
+Layer  Use in the block                           Signal wire, run r11 (um)
+=====  =========================================  ==========================
+M1     Cell pins, rails                           0
+M2     Signals, rails                             179,447
+M3     Signals                                    224,896
+M4     Signals, west and east pins, macro pins    230,738
+M5     Signals, south and north pins, supply      83,233
+       straps in the centre band and over the
+       macros
+M6     Signals, west and east pins, supply        184,780
+       straps in the centre band
+M7     Signals, south and north pins, clock       17,697
+       trunk, supply straps at 14.4 um
+M8     Supply straps at 20 um                     0
+M9     Supply straps at 20 um, the supply pins    0
+=====  =========================================  ==========================
+
+The M7 supply straps belong to the current grid (0.544 um wide, 14.4 um
+pitch), which feeds the centre band's M6 straps from M8. Run r11 was built
+with the previous grid, which had no M7 straps.
+
+The abstract LEF declares an obstruction over the whole die on each metal
+layer from M1 to M9, and on the Vt implant layers. In the top, you must not
+place cells or route wires inside the outline of the block on any layer.
+Reach each signal pin from outside the die edge, on the layer of the pin.
+Connect the supplies only on the M9 pin shapes described below.
+
+Supplies
+--------
+
+The supply pins are the block's M9 straps, ``VDD`` and ``VSS``. They run
+north to south with the same x coordinates in both revisions. Each ``VSS``
+strap lies 0.4 um west of a ``VDD`` strap.
+
+=====  ======  =====  =====  ======================  ======================
+Net    Straps  Width  Pitch  Centres, x (um)         Extent, y (um)
+               (um)   (um)
+=====  ======  =====  =====  ======================  ======================
+VDD    13      1.6    20.0   8.08 + 20k, k = 0..12   1.071 to 184.149 (A),
+                                                     1.071 to 174.969 (B)
+VSS    13      1.6    20.0   6.08 + 20k, k = 0..12   as for VDD
+=====  ======  =====  =====  ======================  ======================
+
+The strap figures come from run r11's routed database (revision A) and run
+r10's global-route database (revision B). The current grid keeps the
+same M8 and M9 straps.
+
+The drop of the block is computed with all 26 straps held at the rail.
+Connect each strap, onto the strap itself, at points spread along its
+length. You can connect from above through V9, or with M9 of the top
+placed exactly over the strap. The obstruction leaves no other M9 area over
+the die.
+
+The budget for static drop is 2.5% per rail, shared between the block and
+the top. The table gives the share that the block takes itself, from the
+static analysis of sign-off at the power of the workload (TT, 102.76 mW),
+with ideal supplies on the M9 straps.
+
+==============================  ================  ===============  ===============  ==========
+Grid                            Database          VDD              VSS              Status
+==============================  ================  ===============  ===============  ==========
+Previous, without M7 straps     r11, routed       14.51%           5.96%            r11 result
+                                                  (101.5 mV)       (41.7 mV)
+Current, M7 straps at 14.4 um   r11's placement   1.22%            1.33%            estimate
+                                                  (8.54 mV)        (9.30 mV)
+Current, revision A routed      not built yet     not yet          not yet
+                                                  measured         measured
+Current, revision B routed      not built yet     not yet          not yet
+                                                  measured         measured
+==============================  ================  ===============  ===============  ==========
+
+The current grid has not been routed yet, and its figures are an estimate
+until it is. The figures of both grids also rest on the estimated macro
+power (see Estimates). Only the current grid leaves a share for the top. If
+the estimate holds on the routed database, the top may drop 1.28% on
+``VDD`` and 1.17% on ``VSS`` up to the straps, about 9.0 mV and 8.2 mV of
+the 17.5 mV that 2.5% gives at TT. The drop of the previous grid was worst
+in the gaps between the macro pairs, north and south of the centre band.
+On the current grid, the worst point of both rails is a macro clock buffer
+in the centre band (x 162.9, y 92.1 um).
+
+Clocks
+------
+
+``clk`` and ``hclk`` enter on M7 at the south centre. The tree is the same
+in ``func`` and ``shift``, and both modes give the same figures. The table
+lists the latest and earliest arrival, from the clock pin, at any register
+or macro clock pin, and the skew between the two. The mean arrival at the
+registers is the reference for the port budgets. Revision A's figures are
+on the extracted parasitics. Revision B's are on the placement parasitics
+after its clock tree, and they are only an estimate of the routed tree.
+
+==========  ======  ========  ========  ========  ==========  ========  ==========
+Revision    Corner  clk       clk       clk       clk mean    hclk      hclk mean
+                    latest    earliest  skew      at          latest    at
+                                                  registers             registers
+==========  ======  ========  ========  ========  ==========  ========  ==========
+A, r11      SS      331.7     244.5     87.2      275.0       71.6      65.2
+A, r11      TT      265.9     197.5     68.5      217.6       52.9      48.2
+A, r11      FF      232.0     173.8     58.2      187.8       43.3      39.5
+B, r10      SS      315.0     241.2     73.8      not yet     76.7      not yet
+                                                  measured              measured
+B, r10      TT      247.8     190.0     57.8      not yet     56.3      not yet
+                                                  measured              measured
+B, r10      FF      213.7     163.4     50.3      not yet     45.6      not yet
+                                                  measured              measured
+B, routed   all     not yet   not yet   not yet   not yet     not yet   not yet
+                    measured  measured  measured  measured    measured  measured
+==========  ======  ========  ========  ========  ==========  ========  ==========
+
+All figures are in ps.
+
+The limits are 350 ps for insertion and 80 ps for skew at each corner.
+Revision A misses the skew limit at SS. Its earliest pin there is the clock
+pin of the chroma macro ``u_chroma_l1_p0``.
+
+The port budgets assume that the reference cache and motion compensation
+clock their port registers at the block's mean arrival. Balance their trees
+so that their mean matches the mean in the table, measured from the block's
+``clk`` pin, at each corner. In run r11 all registers of the block on
+port paths clock within 33.8 ps of the mean at SS, 26.2 ps at TT,
+and 21.8 ps at FF. The limit is 45.5 ps (5% of the period).
+
+Hold
+~~~~
+
+The block times hold at its ports with a minimum outside delay of 0 from the
+mean arrival and 8 ps of hold uncertainty. On this kit, a flat run reads
+hold 4 to 6 ps worse inside a block than a run of the block alone. Keep a
+hold margin of at least 6 ps on each path into the block, so that no input
+changes earlier than 6 ps after the block's mean arrival at any corner.
+Expect the hold slacks of the block to read up to 6 ps lower in a flat run.
+
+=======  ======  ================  =============================================
+Mode     Corner  Worst hold, r11   Path
+=======  ======  ================  =============================================
+func     SS      -1.4 ps           ``scan_in[13]`` to a read-out FIFO flop (SI)
+func     TT      +8.2 ps           the same
+func     FF      +4.6 ps           inside the refined-vector buffer
+shift    SS      -10.8 ps          ``rst_n`` to the core reset synchronizer
+shift    TT      -12.1 ps          the same
+shift    FF      -14.4 ps          the same
+outputs  SS      +94.6 ps          ``win_mv[18]``, minimum output delay 0
+outputs  TT      +62.7 ps          the same
+outputs  FF      +44.0 ps          the same
+=======  ======  ================  =============================================
+
+Port budgets
+------------
+
+Every port is registered inside the block. The outside budget is the
+maximum input or output delay of the constraints, counted from the mean
+clock arrival at the block's registers. The neighbour's path must fit
+within it. The inside budget is the period less 25 ps of uncertainty and
+the outside budget. The minimum delay is 0 on all ports. Each input is
+driven by a ``BUFx4_ASAP7_75t_R``, and each output drives 4 fF.
+
+========================  ============================================  ======  ========  ========
+Interface                 Ports                                         Clock   Outside   Inside
+                                                                                ps        ps
+========================  ============================================  ======  ========  ========
+Commands                  ``cmd_valid``, ``cmd_data`` in,               clk     455       429
+                          ``cmd_ready`` out
+Reference rows            ``ref_valid``, ``ref_data`` in,               clk     410       474
+                          ``ref_ready`` out
+Window rows               ``win_ready`` in, ``win_valid``,              clk     365       519
+                          ``win_data``, ``win_mv`` out
+Refined vectors           ``tmv_ready`` in, ``tmv_valid``,              clk     455       429
+                          ``tmv_data`` out
+AHB-Lite                  ``ahb_`` inputs and ``hresetn`` in,           hclk    1250      1225
+                          ``ahb_hreadyout``, ``ahb_hrdata``,
+                          ``ahb_hresp`` out
+========================  ============================================  ======  ========  ========
+
+Some ports are constrained differently:
+
+- In ``func``, ``rst_n`` is asynchronous and reaches only the first stage of
+  the core reset synchronizer. It is bounded to 909 ps from the pin and has
+  no hold check.
+- ``hresetn`` into the ``clk`` domain is bounded to 2500 ps from its
+  launching ``hclk`` edge.
+- In ``func``, ``scan_en`` and ``scan_mode`` must be held at 0. ``scan_in``
+  and ``scan_out`` are bounded to one period of their chain's clock (909 or
+  2500 ps) and keep their hold checks.
+- In ``shift``, both clocks run at 10 ns, and all ports, ``rst_n`` included,
+  have 3000 ps outside against their clock.
+
+The derivation of these budgets is in Caddisfly-DMVR plan, Timing budgets.
+
+Resets
+------
+
+===========  ======  ==============================  ================================
+Reset        Active  Minimum length                  Clock
+===========  ======  ==============================  ================================
+``rst_n``    low     32 ``clk`` cycles               asynchronous at the pin
+``hresetn``  low     8 ``hclk`` cycles (20 ns)       released on an ``hclk`` edge
+===========  ======  ==============================  ================================
+
+Both clocks must run during either reset. Your reset network must also meet
+the integration rule for ``rst_n``, which concerns the command and window
+streams that the neighbours send to this block. That rule, and how the block
+behaves during and after each reset, are given in Caddisfly-DMVR interface,
+Resets (Core reset, Fabric reset, Both resets).
+
+Scan
+----
+
+The block has 16 scan chains, with 11,453 flops in all. All flops are scan
+flops except the three of the core reset synchronizer. Shift both clocks at
+10 ns with ``scan_en`` and ``scan_mode`` at 1. ``scan_mode`` bypasses the
+core reset synchronizer, so ``rst_n`` drives the core domain directly. Each
+flop drives the next flop's SI from its QN output, so each position inverts
+the shifted bit. Both revisions are built from the same scan netlist. Chain
+n runs from ``scan_in[n]`` to ``scan_out[n]``. The lengths below are those
+of run r11, and run r10 has the same chains.
+
+==============================  ========  =====
+Chains                          Clock     Flops
+==============================  ========  =====
+0, 1, 2, 4, 5, 7, 8, 11 to 14   ``clk``   760
+3, 6, 9, 10                     ``clk``   759
+15                              ``hclk``  57
+==============================  ========  =====
+
+In run r11, ``scan_in[2]``, ``[10]``, ``[13]`` and ``[14]`` reach logic
+without a buffer. This is an open item.
+
+Power
+-----
+
+Run r11 gives 102.76 mW at TT in ``func``, with the sign-off workload
+running ``clk`` at 909 ps and ``hclk`` at 2.5 ns. Glitch power is not
+counted.
+
+===================  ========
+Part, run r11        mW
+===================  ========
+Macros (estimate)    59.72
+Combinational        24.24
+Sequential           12.24
+Clock                6.55
+Total                102.76
+===================  ========
+
+Of the total, 1.86 mW is leakage. Revision B's power is not yet measured.
+
+Estimates
+---------
+
+The SRAM macros have only a typical view. All corners use it, with 10%
+on its delays and checks. The following figures rest on that view and are
+estimates:
+
+- the macros' power of 59.72 mW, which is what their Liberty states plus
+  the planned 1.2 mW for each 64x256 macro and 0.5 mW for each 128x64
+  macro, and with it the total of 102.76 mW.
+- the static drop of both grids, which is computed at that power.
+- the timing of each path that starts or ends at a macro, at all corners.
+- the clock figures at the 14 macro clock pins, including revision A's
+  earliest pin at SS, whose load comes from the typical view.
+
+Hand-off views
+--------------
+
+``make handoff REV=a`` and ``make handoff REV=b`` write one revision's views
+to ``build/handoff/dmvr_a`` and ``build/handoff/dmvr_b``.
+
+=========================  ==============================================================
+File                       Contents
+=========================  ==============================================================
+``dmvr.gds``               The final GDS
+``dmvr.lef``               Abstract LEF with the pins, the M9 supply straps and an
+                           obstruction over the die on each layer that the block uses
+``dmvr_slow.lib``,         Timing model per corner (SS, TT, FF). Each one is written in a
+``dmvr_typical.lib``,      separate session with one corner loaded, because with several
+``dmvr_fast.lib``          corners loaded all models take the slow clock-to-output
+                           times. The models are written from the ``func`` constraints read
+                           without their ``set_driving_cell``, because the tool would
+                           otherwise count the clock port's driver (25 ps on ASAP7) into
+                           each arc. They carry the insertion delay of the block and no
+                           source latency.
+``dmvr.v``                 The final netlist
+``dmvr.spef``              Extracted parasitics
+``func.sdc``,              The block's constraints per mode, as used by the block, drivers
+``shift.sdc``              included
+``dmvr_pins.txt``          The pin map
+=========================  ==============================================================
+
+Time the block in the top with the Liberty models and the drivers of the
+top. For a flat run, read the netlist and link it into the top, and read the
+SPEF for the block's instance.
+
+Views built from a database that misses a target are marked as such here.
+Revision A's views were built from run r11's database, which misses setup,
+hold, slew, IR drop, DRC and the SS skew. Use them for floorplanning the
+top only. The first clock-to-output entries of the three models
+(329.2 ps slow, 229.7 ps typical, 172.5 ps fast) show that each model has
+the delays of its corner. These views predate the read-out's pick register
+(Caddisfly-DMVR plan, Pipeline). The pick register changes no port or
+budget, and raises the workload's window latency to 59 cycles (the limit is
+64). Revision B has not yet been routed, and its views do not exist yet.
+
+Sign-off of a top that contains the block as a hardened block requires the
+sign-off run of the block to pass on the same GDS and RTL. Until the block
+passes, the top remains open.
