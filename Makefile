@@ -206,10 +206,13 @@ handoff: $(FLOW_BUILD)/6_final.gds
 	done
 	cp $(FLOW_BUILD)/6_final.gds $(HANDOFF)/$(BLOCK).gds
 	cp $(FLOW_BUILD)/6_final.v $(HANDOFF)/$(BLOCK).v
-	cp $(FLOW_BUILD)/6_final.spef $(HANDOFF)/$(BLOCK).spef
+	for corner in SS TT FF; do cp $(FLOW_BUILD)/6_final.spef $(HANDOFF)/$(BLOCK)_$$corner.spef; done
 	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF)/
 	cp $(FLOW_BUILD)/pins.txt $(HANDOFF)/$(BLOCK)_pins.txt
 	rm -f $(HANDOFF)/*.log
+	python3 scripts/handoff_note.py --report build/signoff/full_$(REV)/report.json --odb $(FLOW_BUILD)/6_final.odb \
+	  --revision $(REV) --commit $$(git rev-parse --short HEAD) --output $(HANDOFF)/README.txt
+	echo "The kit's extraction rules hold one process corner, so the three SPEF files are one extraction." >> $(HANDOFF)/README.txt
 	@echo "[make] hand-off views of revision $(REV) in $(HANDOFF)"
 
 # ----------------------------------------------------------------------------

@@ -1,0 +1,58 @@
+#!/usr/bin/env python3
+# Sign-off state line for a revision's hand-off views
+
+import argparse
+import hashlib
+import json
+import os
+import sys
+
+
+def file_hash(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for chunk in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(chunk)
+    return digest.hexdigest()
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--report", required=True, help="sign-off's report.json of the revision's full run")
+    parser.add_argument("--odb", required=True, help="the final database that the views come from")
+    parser.add_argument("--revision", required=True)
+    parser.add_argument("--commit", required=True)
+    parser.add_argument("--output", required=True)
+    args = parser.parse_args()
+
+    if not os.path.isfile(args.odb):
+        sys.exit(f"handoff note: no database {args.odb}")
+    odb_hash = file_hash(args.odb)
+    lines = [f"Revision {args.revision}, commit {args.commit}, database sha256 {odb_hash}"]
+
+    # Judge the views only by a full sign-off run on this very database
+    verdict = None
+    if os.path.isfile(args.report):
+        with open(args.report) as handle:
+            report = json.load(handle)
+        judged = {os.path.basename(path): value for path, value in report.get("inputs", {}).items()}
+        if judged.get(os.path.basename(args.odb)) == odb_hash:
+            verdict = report.get("verdict")
+            if verdict is None:
+                sys.exit(f"handoff note: no verdict in {args.report}")
+            missed = sorted(name for name, check in report.get("checks", {}).items()
+                            if check.get("status") not in ("pass", "n/a"))
+    if verdict is None:
+        lines.append("Not signed off: no full sign-off run was made on this database.")
+    elif verdict == "PASS" and not missed:
+        lines.append("SIGNOFF PASS on this database.")
+    else:
+        lines.append(f"Not signed off: SIGNOFF {verdict} on this database, missed in: {', '.join(missed)}.")
+        lines.append("These views serve for floorplanning and early timing of the top only.")
+    with open(args.output, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    print("[handoff] " + " ".join(lines[1:]))
+
+
+if __name__ == "__main__":
+    main()
