@@ -361,11 +361,23 @@ not load. Their test enable is ``scan_en``.
 Power
 -----
 
-Signals use M1 to M7. The grid uses M1 and M2 rails, M5 and M6 straps in the
-centre band, and M8 and M9 straps over the whole die, joined by via stacks
-in the band. The M9 straps are the block's supply pins. Each macro's M4
-supply pins are joined by a sparse M5 grid that leaves most of M5 to M7 over
-the macros to signals. Static IR drop must stay below 2.5% per rail, with
+Signals use M1 to M7. The grid uses M1 and M2 rails, M5 and M6 straps at
+5.4 um pitch over the rows, M7 straps at 14.4 um that join M6 to M8, and M8
+and M9 straps at 20 um over the whole die. The M9 straps are the block's
+supply pins. The M7 pitch puts one pair of straps into each gap between the
+macro pairs, whose rows lie away from the band. Each macro's M4 supply pins
+are joined by a sparse M5 grid (10.8 um pitch, 5.4 um over the narrow
+refined-vector macros) stacked up to M8 through at most eight rows of cuts,
+which leaves most of M5 to M7 over the macros to signals. The M7 straps take
+about a tenth of the M7 tracks, the layer that the router uses least.
+
+The first grid joined M5 to M8 by via stacks alone. Their M6 and M7 pads,
+1.6 um tall under the M8 straps, broke the deck's M6 width and V7 enclosure
+rules, and pdngen left out every stack whose pad would overlap the other
+net's M6 strap. Whole M8 straps and the gaps' M5 straps were then left
+without a connection, and the static drop reached 14.5% in the north gaps
+(run r11). On run r11's placement the present grid drops 1.22% (VDD) and
+1.33% (VSS), by sign-off's IR check. Static IR drop must stay below 2.5% per rail, with
 1.2 mW for each 64x256 macro and 0.5 mW for each 128x64 macro, 15.4 mW in
 all, added to the workload's power.
 
