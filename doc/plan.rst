@@ -275,7 +275,7 @@ B           255.420 x 173.880   257.580 x 176.040    45,344
 The die adds a margin of 1.08 um on every side. The core's aspect is
 1.395:1. From RTL freeze these outlines are fixed in the floorplan settings,
 and the floorplan only reports the sizing, so that a later RTL change (the
-read-out's pick register added 50 um\ :sup:`2` of synthesized area) cannot
+read-out's pick register added 114 um\ :sup:`2` of synthesized area) cannot
 move the die that the limits hold.
 
 Each list's six 64x256 macros form one row, 6 x 33.25 = 199.5 um plus three
