@@ -73,3 +73,7 @@ the kit's, which run r11 showed to be 78 ps optimistic on the read-out and
 about 30 ps on most other wire-heavy paths, so this run was not routed in
 detail. Run r13 takes the corrected estimate, the new grid and the clock
 tap sizing from the floorplan on.
+
+Revision B, from this run's scan netlist with the same flow, reached
+global routing with setup at 0.0 ps and hold at +10.0 ps on the same
+estimate, with 89,323 cells (12,307.6 um\ :sup:`2`) at 48% utilization.

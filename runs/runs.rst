@@ -130,3 +130,13 @@ this table.
      - 0 router markers; 162 deck markers in 99 windows
      - 12,198
      - 86,712
+   * - r12_read_out_pick_stage
+     - 0fcd3c3, afd98b1
+     - global route (kit's estimate)
+     - -3.0
+     - -0.003
+     - +8.2
+     - 0
+     - not run
+     - 12,377
+     - 89,774
