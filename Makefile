@@ -215,6 +215,15 @@ handoff: $(FLOW_BUILD)/6_final.gds
 	echo "The kit's extraction rules hold one process corner, so the three SPEF files are one extraction." >> $(HANDOFF)/README.txt
 	@echo "[make] hand-off views of revision $(REV) in $(HANDOFF)"
 
+# Each view against its source: the abstract's pins against the pin map and
+# the database, each corner's model against its corner, the netlist against
+# the database, and the GDS's top cell and pins
+PYTHON_EXE ?= /opt/eda/bin/python3
+.PHONY: check-handoff
+check-handoff:
+	$(PYTHON_EXE) scripts/check_views.py --views $(HANDOFF) --odb $(FLOW_BUILD)/6_final.odb \
+	  --kit-liberty $(ASAP7)/lib/NLDM
+
 # ----------------------------------------------------------------------------
 # Checks
 

@@ -623,9 +623,13 @@ and the final netlists.
 Mutants and coverage
 ~~~~~~~~~~~~~~~~~~~~
 
-The bench catches 27 of 30 mutants over all modules and 19 of 20 in control
-logic. The four survivors change nothing that the ports can show, so no
-test can catch them:
+The bench catches 28 of 30 mutants over all modules and 19 of 20 in control
+logic (``make ci`` at commit e767442). A control mutant that forced one
+slot's written-row counter to 32 or more had survived the draw before, and
+the backpressure run now holds the reference stream in every slot to catch
+it. The survivors below change nothing that the ports can show, so no
+test can catch them. The third row comes from an earlier draw and is no
+longer drawn:
 
 =================================================  ===================================================
 Survivor                                           Why no port shows it
