@@ -140,3 +140,13 @@ this table.
      - not run
      - 12,377
      - 89,774
+   * - r13_grid_estimate_eco
+     - ba62fd3, dc922de
+     - global route (corrected estimate); detailed routing running
+     - -2.1
+     - -0.006
+     - +10.0
+     - 0
+     - not run
+     - 12,584
+     - 91,255
