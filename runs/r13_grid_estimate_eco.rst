@@ -103,3 +103,22 @@ capacitance.
 
 Revision B on the same flow reached global routing with setup at -3.2 ps
 (-17.1 ps in all), hold at +10.0 ps and 90,670 cells (12,504.4 um\ :sup:`2`).
+
+Clock tree and kept pins on the clock tree databases
+----------------------------------------------------
+
+``make CLOCK_STAGE=4_cts check-clock`` for each revision and ``make
+CHECK_STAGE=4_cts check-pins``, on placement parasitics:
+
+============  ======  =================  =================  =================
+Revision      Mode    SS                 TT                 FF
+============  ======  =================  =================  =================
+A             both    329.9 / 75.7 ps    271.7 / 72.0 ps    241.6 / 70.2 ps
+B             both    334.1 / 56.0 ps    271.6 / 54.4 ps    239.5 / 54.1 ps
+============  ======  =================  =================  =================
+
+(insertion / skew of ``clk``; ``hclk`` is under 81 / 2 ps in both.) All
+1,380 pins are kept: the west, east and south pins at identical
+coordinates and layers, and the 130 north pins in order on revision B's
+edge. Run r11's extraction moved the macros 15 to 20 ps earlier than this
+estimate, so the skew on the routed database is still to be measured.
