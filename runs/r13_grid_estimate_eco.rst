@@ -122,3 +122,23 @@ B             both    334.1 / 56.0 ps    271.6 / 54.4 ps    239.5 / 54.1 ps
 coordinates and layers, and the 130 north pins in order on revision B's
 edge. Run r11's extraction moved the macros 15 to 20 ps earlier than this
 estimate, so the skew on the routed database is still to be measured.
+
+Detailed routing
+----------------
+
+The router started at 17:49 and converged more slowly than run r11's,
+which ended clean after 17 passes. Markers after each pass:
+
+.. code-block:: text
+
+   48571 13127 12014 2658 1379 926 746 672 606 428 288 141 96 76 75 35 35 35
+   14 13 13 7 7 7 7 7 7 6 6 6 6 6 6 6 6 5 5 5 5 5 4 4 4
+
+The last markers all lie at the mouth of the south middle channel, just
+above the macros' halo (x 108 to 126 um, y 47.9 to 50.5 um): M3 and M4
+spacing and one M2 short, where the channel's macro pins escape into the
+band. The run's peak was 30.4 GB. When the session's time for landing ran
+out, the router was in its 44th pass with 4 markers, so the ECO stage, the
+final stage, the GDS and sign-off have not run on this database. Whether
+the new grid's straps crowd that channel mouth has not been read from the
+database yet.
