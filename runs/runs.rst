@@ -142,11 +142,11 @@ this table.
      - 89,774
    * - r13_grid_estimate_eco
      - ba62fd3, dc922de
-     - global route (corrected estimate); detailed routing running
+     - detailed route, unfinished (corrected estimate; figures at global route)
      - -2.1
      - -0.006
      - +10.0
      - 0
-     - not run
+     - 4 router markers in the 44th pass
      - 12,584
      - 91,255

@@ -21,7 +21,8 @@ read-out, the grid with M7 straps (1.22% and 1.33% drop, no marker of
 either rule on run r11's placement), the wire estimate fitted to
 extraction, an ECO stage that repairs on the extracted parasitics, buffered
 scan inputs, a delay cell on the reset input, and sized macro clock
-buffers. Run r13 took revision A with all of them to detailed routing, and
+buffers. Run r13 took revision A with all of them into detailed routing,
+which had 4 markers left in its 44th pass when this record was made, and
 revision B to global routing; no sign-off run has judged them yet (see
 `runs/r13_grid_estimate_eco.rst`). `signoff/pending` lists every open item
 with its figure.
