@@ -77,7 +77,7 @@ The test command, which CI runs, is:
 It runs the model's checks, `signoff run signoff/dmvr.toml --only
 lock,design,bench,mutants,coverage`, the flow through global placement of
 revision A, `signoff run --early` on the placed database, and the
-floorplan and scan check. It took 780 s on a clean clone of commit e767442. Other targets:
+floorplan and scan check. It took 733 s on a clean clone of commit 14b34bf. Other targets:
 
 | Target | What it does |
 |---|---|
