@@ -13,9 +13,14 @@ flow_read_sdc
 # Route on the guides of the global route, on the layers that
 # flow_read_sdc set, with a marker report every fifth pass so that a run
 # that does not converge shows early
+#
+# Stop after 30 passes. Run r13 was down to 7 markers at pass 21 and still
+# had 4 at pass 44, about 1.6 minutes a pass. The ECO stage rips up the
+# nets of any marker left and routes them again.
 detailed_route \
   -output_drc $reports/5_2_route_drc.rpt \
   -drc_report_iter_step 5 \
+  -droute_end_iter 30 \
   -verbose 1
 flow_note "detailed routing done"
 
