@@ -180,23 +180,65 @@ foreach inst [$block getInsts] {
     }
   }
 }
-dict for {name net} $reroute {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+
+# Rip up the nets of every marker that detailed routing left
+set marker_report $reports/5_2_route_drc.rpt
+if {![file exists $marker_report]} {
+  error "no marker report from detailed routing: $marker_report"
+}
+set fh [open $marker_report]
+set marker_nets 0
+foreach source [regexp -all -inline {net:(\S+)} [read $fh]] {
+  if {[string match net:* $source]} continue
+  set net [$block findNet $source]
+  if {$net eq "NULL"} {
+    error "marker net $source not in the database"
+  }
+  if {[$net getSigType] in {POWER GROUND}} continue
+  if {![dict exists $reroute $source]} {
+    dict set reroute $source $net
+    incr marker_nets
   }
 }
+close $fh
+flow_note "$marker_nets more nets on the markers of detailed routing"
+
+proc eco_destroy_wires {nets} {
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+eco_destroy_wires [dict values $reroute]
 flow_note "[dict size $reroute] nets to reroute"
 
 # Route the nets without wires afresh. The global router leaves every net
-# that has detailed wires, and its guides, as they are.
-global_route -congestion_report_file $reports/5_3_eco_congestion.rpt -verbose
-flow_note "global routing done"
-
-detailed_route \
-  -output_drc $reports/5_3_eco_drc.rpt \
-  -drc_report_iter_step 5 \
-  -verbose 1
+# that has detailed wires, and its guides, as they are. Detailed routing
+# can stop on a pin with no access point (DRT-1231) on a net that kept its
+# wires, so that net is ripped up too and the routing runs again.
+for {set attempt 1} {1} {incr attempt} {
+  global_route -congestion_report_file $reports/5_3_eco_congestion.rpt -verbose
+  flow_note "global routing done"
+  if {![catch {
+    detailed_route \
+      -output_drc $reports/5_3_eco_drc.rpt \
+      -drc_report_iter_step 5 \
+      -verbose 1
+  } message]} {
+    break
+  }
+  if {$attempt == 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin]} {
+    error "ECO detailed routing failed: $message"
+  }
+  set iterm [$block findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "ECO detailed routing failed on pin $pin, which is on no net"
+  }
+  flow_note "no access point on $pin, its net ripped up"
+  eco_destroy_wires [list [$iterm getNet]]
+}
 set markers [detailed_route_num_drvs]
 flow_note "detailed routing done, router markers left: $markers"
 
