@@ -13,6 +13,13 @@ synth = "build/flow/dmvr_a/1_synth.v"
 odb = "build/flow/dmvr_$rev/6_final.odb"
 gds = "build/flow/dmvr_$rev/6_final.gds"
 
+# Revision B is built from revision A's netlist and must keep its logic and
+# the order of its pins on every edge. Revision A is compared with itself.
+[frozen]
+start = "build/flow/dmvr_a/6_final.odb"
+keep = ["logic", "pin_order"]
+reason = "revision B is the frozen netlist of revision A in a shorter outline"
+
 [[macro]]
 name = "fakeram7_64x256"
 model = ["rtl/models/fakeram7_64x256.sv"]
