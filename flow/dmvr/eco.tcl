@@ -3,6 +3,10 @@
 source $::env(FLOW_DIR)/lib.tcl
 source $::env(FLOW_DIR)/dmvr/setup.tcl
 set out $::env(STAGE_DIR)
+
+# Use 14 threads here. The stage's detailed routing needs about 30 GB, so
+# nothing else runs beside it on a 15-core machine with 47 GB.
+set thread_count 14
 set reports $out/reports
 file mkdir $reports
 
