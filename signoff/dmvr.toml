@@ -13,12 +13,13 @@ synth = "build/flow/dmvr_a/1_synth.v"
 odb = "build/flow/dmvr_$rev/6_final.odb"
 gds = "build/flow/dmvr_$rev/6_final.gds"
 
-# Revision B is built from revision A's netlist and must keep its logic and
-# the order of its pins on every edge. Revision A is compared with itself.
+# Both revisions keep the logic and the pin order of revision A's routed
+# database before its ECO: revision A through its ECO, and revision B
+# because it is revision A's netlist in a shorter outline
 [frozen]
-start = "build/flow/dmvr_a/6_final.odb"
+start = "build/flow/dmvr_a/5_2_route.odb"
 keep = ["logic", "pin_order"]
-reason = "revision B is the frozen netlist of revision A in a shorter outline"
+reason = "revision B is the frozen netlist of revision A in a shorter outline, and an ECO changes only buffers and sizes"
 
 [[macro]]
 name = "fakeram7_64x256"
