@@ -7,6 +7,11 @@ set out $::env(STAGE_DIR)
 # Use 14 threads here. The stage's detailed routing needs about 30 GB, so
 # nothing else runs beside it on a 15-core machine with 47 GB.
 set thread_count 14
+
+# Each round starts from the database that the last one saved
+set from $::env(ECO_FROM)
+set to $::env(ECO_TO)
+set eco_setup_margin 20
 set reports $out/reports
 file mkdir $reports
 
@@ -62,18 +67,18 @@ proc eco_report {file heading} {
   }
 }
 
-flow_load $out/5_2_route.odb
+flow_load $out/$from.odb
 set ::clock_tree_built 1
 flow_read_sdc
 set_dont_use $dont_use
 set block [ord::get_db_block]
 
 # Time the routed database
-set timing_report $reports/5_3_eco_timing.txt
+set timing_report $reports/${to}_timing.txt
 close [open $timing_report w]
-eco_extract $out/5_2_route.odb
+eco_extract $out/$from.odb
 flow_note_slack "routed"
-eco_report $timing_report "Before the ECO, on the extraction of 5_2_route.odb"
+eco_report $timing_report "Before the ECO, on the extraction of $from.odb"
 
 # Record every standard cell and the pins of every signal net
 remove_fillers
@@ -90,9 +95,11 @@ foreach net [$block getNets] {
 flow_note "[dict size $cells_before] cells and [dict size $nets_before] nets recorded"
 
 # Repair on the extracted parasitics, with every net that repair makes or
-# changes estimated from placement
+# changes estimated from placement. In run r14's first round those nets
+# came out up to 33 ps slower and 60 ps of slew worse once routed than
+# estimated, so both repairs keep margins.
 est::set_parasitics_src placement
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 flow_note_slack "design repaired"
 
 # Keep repair_timing on that source. On a routed database it takes its
@@ -104,7 +111,7 @@ rename design_is_routed eco_design_is_routed
 proc design_is_routed {args} {
   return 0
 }
-repair_timing -setup -verbose
+repair_timing -setup -setup_margin $eco_setup_margin -verbose
 flow_note_slack "setup repaired"
 
 unset_dont_use $hold_cells
@@ -186,7 +193,7 @@ foreach inst [$block getInsts] {
 }
 
 # Rip up the nets of every marker that detailed routing left
-set marker_report $reports/5_2_route_drc.rpt
+set marker_report $reports/${from}_drc.rpt
 if {![file exists $marker_report]} {
   error "no marker report from detailed routing: $marker_report"
 }
@@ -223,11 +230,11 @@ flow_note "[dict size $reroute] nets to reroute"
 # can stop on a pin with no access point (DRT-1231) on a net that kept its
 # wires, so that net is ripped up too and the routing runs again.
 for {set attempt 1} {1} {incr attempt} {
-  global_route -congestion_report_file $reports/5_3_eco_congestion.rpt -verbose
+  global_route -congestion_report_file $reports/${to}_congestion.rpt -verbose
   flow_note "global routing done"
   if {![catch {
     detailed_route \
-      -output_drc $reports/5_3_eco_drc.rpt \
+      -output_drc $reports/${to}_drc.rpt \
       -drc_report_iter_step 5 \
       -verbose 1
   } message]} {
@@ -254,10 +261,10 @@ check_placement -verbose
 set failures [flow_check_macros]
 incr failures [flow_check_supplies]
 if {$failures > 0 || $markers > 0} {
-  set db $out/5_3_eco-failed.odb
+  set db $out/$to-failed.odb
   write_db $db
 } else {
-  set db $out/5_3_eco.odb
+  set db $out/$to.odb
   flow_save $db
 }
 
