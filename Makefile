@@ -147,11 +147,10 @@ $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_2_route.stamp
 	$(call run,5_2_route,$(OPENROAD) $(BLOCK_FLOW)/detail_route.tcl)
 
 # ----------------------------------------------------------------------------
-# 5.3 and 5.4 ECO: two rounds of repair on the extracted parasitics, each
-# rerouting the changed nets
+# 5.3 ECO: repair on the extracted parasitics, then reroute the changed nets
 
 .PHONY: eco
-eco: $(FLOW_BUILD)/5_4_eco.odb
+eco: $(FLOW_BUILD)/5_3_eco.odb
 
 $(FLOW_BUILD)/5_3_eco.stamp: $(FLOW_BUILD)/5_2_route.odb FORCE
 	$(call stamp,$< $(SDC) $(SETUP) $(PARASITICS) $(BLOCK_FLOW)/eco.tcl,$(SDC))
@@ -159,19 +158,13 @@ $(FLOW_BUILD)/5_3_eco.stamp: $(FLOW_BUILD)/5_2_route.odb FORCE
 $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_3_eco.stamp
 	$(call run,5_3_eco,env ECO_FROM=5_2_route ECO_TO=5_3_eco $(OPENROAD) $(BLOCK_FLOW)/eco.tcl)
 
-$(FLOW_BUILD)/5_4_eco.stamp: $(FLOW_BUILD)/5_3_eco.odb FORCE
-	$(call stamp,$< $(SDC) $(SETUP) $(PARASITICS) $(BLOCK_FLOW)/eco.tcl,$(SDC))
-
-$(FLOW_BUILD)/5_4_eco.odb: $(FLOW_BUILD)/5_4_eco.stamp
-	$(call run,5_4_eco,env ECO_FROM=5_3_eco ECO_TO=5_4_eco $(OPENROAD) $(BLOCK_FLOW)/eco.tcl)
-
 # ----------------------------------------------------------------------------
 # 6 Final database, netlist, DEF, parasitics and GDS
 
 .PHONY: final
 final: $(FLOW_BUILD)/6_final.gds
 
-$(FLOW_BUILD)/6_final.stamp: $(FLOW_BUILD)/5_4_eco.odb FORCE
+$(FLOW_BUILD)/6_final.stamp: $(FLOW_BUILD)/5_3_eco.odb FORCE
 	$(call stamp,$< $(SDC) $(SETUP) $(BLOCK_FLOW)/final.tcl flow/picture.tcl,$(SDC))
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_final.stamp
@@ -253,7 +246,7 @@ check-clock: $(FLOW_BUILD)/$(CLOCK_STAGE).odb
 # database before the ECO stage, with the parasitics that the ECO stage
 # extracted from it
 .PHONY: correlation
-correlation: $(FLOW_BUILD)/5_4_eco.odb
+correlation: $(FLOW_BUILD)/5_3_eco.odb
 	EST_DB=$(FLOW_BUILD)/5_1_global_route.odb EXT_DB=$(FLOW_BUILD)/5_2_route.odb \
 	  EXT_SPEF=$(FLOW_BUILD)/5_2_route.spef CORRELATION_DIR=build/correlation/$(BLOCK)_$(REV) \
 	  $(OPENROAD) scripts/estimate_correlation.tcl
