@@ -158,13 +158,24 @@ $(FLOW_BUILD)/5_3_eco.stamp: $(FLOW_BUILD)/5_2_route.odb FORCE
 $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_3_eco.stamp
 	$(call run,5_3_eco,env ECO_FROM=5_2_route ECO_TO=5_3_eco $(OPENROAD) $(BLOCK_FLOW)/eco.tcl)
 
+# 5.4 Slew repair on the routed database by Vt swaps, which keep every wire
+
+.PHONY: vt-swap
+vt-swap: $(FLOW_BUILD)/5_4_vt_swap.odb
+
+$(FLOW_BUILD)/5_4_vt_swap.stamp: $(FLOW_BUILD)/5_3_eco.odb FORCE
+	$(call stamp,$< $(SDC) $(SETUP) $(BLOCK_FLOW)/vt_swap.tcl,$(SDC))
+
+$(FLOW_BUILD)/5_4_vt_swap.odb: $(FLOW_BUILD)/5_4_vt_swap.stamp
+	$(call run,5_4_vt_swap,$(OPENROAD) $(BLOCK_FLOW)/vt_swap.tcl)
+
 # ----------------------------------------------------------------------------
 # 6 Final database, netlist, DEF, parasitics and GDS
 
 .PHONY: final
 final: $(FLOW_BUILD)/6_final.gds
 
-$(FLOW_BUILD)/6_final.stamp: $(FLOW_BUILD)/5_3_eco.odb FORCE
+$(FLOW_BUILD)/6_final.stamp: $(FLOW_BUILD)/5_4_vt_swap.odb FORCE
 	$(call stamp,$< $(SDC) $(SETUP) $(BLOCK_FLOW)/final.tcl flow/picture.tcl,$(SDC))
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_final.stamp

@@ -6,7 +6,7 @@ set out $::env(STAGE_DIR)
 set reports $out/reports
 file mkdir $reports
 
-flow_load $out/5_3_eco.odb
+flow_load $out/5_4_vt_swap.odb
 set ::clock_tree_built 1
 flow_read_sdc
 
