@@ -8,15 +8,14 @@ gives what you need to place the block in the top, connect its pins and
 supplies, balance your clock trees with the block's tree, and time its
 ports.
 
-Each figure below names the run that produced it. Run r11 is revision A
-routed in detail and extracted, and run r10 is revision B taken to global
-routing only. The block is not signed off. Run r11's sign-off verdict is
-SIGNOFF FAIL, and these items are open: setup misses by 78.4 ps after
-extraction, hold misses by up to 14.4 ps, 195 pins exceed the slew limit
-at SS, the DRC deck reports 162 markers in the 99 of 494 windows that it
-ran on, the static IR drop is 14.5%, and the clock skew at SS is 87.2 ps
-against a limit of 80 ps. Revision B has not been routed in detail, so the
-figures that need its routed database are shown as not yet measured.
+Each figure below names the run that produced it. Run r14 is revision A
+routed in detail, repaired by the ECO stage and extracted, run r11 an
+earlier routed database of revision A, and runs r10 and r13 revision B
+taken to global routing only. The block is not signed off. On run r14's
+database the sign-off timing, slew, DRC, LVS and IR checks pass, but the
+clock skew at SS is 90.0 ps against a limit of 80 ps, and revision B has
+not been routed in detail, so the figures that need its routed database
+are shown as not yet measured.
 
 Outlines
 --------
@@ -173,18 +172,17 @@ Previous, without M7 straps     r11, routed       14.51%           5.96%        
                                                   (101.5 mV)       (41.7 mV)
 Current, M7 straps at 14.4 um   r11's placement   1.22%            1.33%            estimate
                                                   (8.54 mV)        (9.30 mV)
-Current, revision A routed      not built yet     not yet          not yet
-                                                  measured         measured
+Current, revision A routed      r14, routed       1.22%            1.30%            r14 result
+                                                  (8.53 mV)        (9.11 mV)
 Current, revision B routed      not built yet     not yet          not yet
                                                   measured         measured
 ==============================  ================  ===============  ===============  ==========
 
-The current grid has not been routed yet, and its figures are an estimate
-until it is. The figures of both grids also rest on the estimated macro
-power (see Estimates). Only the current grid leaves a share for the top. If
-the estimate holds on the routed database, the top may drop 1.28% on
-``VDD`` and 1.17% on ``VSS`` up to the straps, about 9.0 mV and 8.2 mV of
-the 17.5 mV that 2.5% gives at TT. The drop of the previous grid was worst
+On revision A's routed database (run r14, 102.48 mW at TT) the current
+grid drops 1.22% on ``VDD`` and 1.30% on ``VSS``, as the estimate on run
+r11's placement gave. The figures rest on the estimated macro power (see
+Estimates). The top may drop 1.28% on ``VDD`` and 1.20% on ``VSS`` up to
+the straps, about 9.0 mV and 8.4 mV of the 17.5 mV that 2.5% gives at TT. The drop of the previous grid was worst
 in the gaps between the macro pairs, north and south of the centre band.
 On the current grid, the worst point of both rails is a macro clock buffer
 in the centre band (x 162.9, y 92.1 um).
@@ -205,6 +203,12 @@ Revision    Corner  clk       clk       clk       clk mean    hclk      hclk mea
                     latest    earliest  skew      at          latest    at
                                                   registers             registers
 ==========  ======  ========  ========  ========  ==========  ========  ==========
+A, r14      SS      328.7     238.8     90.0      not         74.3      not
+                                                  measured              measured
+A, r14      TT      265.9     188.2     77.7      not         55.2      not
+                                                  measured              measured
+A, r14      FF      238.0     162.3     75.7      not         45.6      not
+                                                  measured              measured
 A, r11      SS      331.7     244.5     87.2      275.0       71.6      65.2
 A, r11      TT      265.9     197.5     68.5      217.6       52.9      48.2
 A, r11      FF      232.0     173.8     58.2      187.8       43.3      39.5
@@ -221,8 +225,11 @@ B, routed   all     not yet   not yet   not yet   not yet     not yet   not yet
 All figures are in ps.
 
 The limits are 350 ps for insertion and 80 ps for skew at each corner.
-Revision A misses the skew limit at SS. Its earliest pin there is the clock
-pin of the chroma macro ``u_chroma_l1_p0``.
+Revision A misses the skew limit at SS. In run r14 its earliest pins are
+the 16 registers behind one clock gate of the list 1 mouth registers,
+which hangs on an upper tree buffer without a leaf buffer. The mean
+arrivals were not measured in run r14, and run r11's are given as a guide
+only.
 
 The port budgets assume that the reference cache and motion compensation
 clock their port registers at the block's mean arrival. Balance their trees
@@ -242,17 +249,17 @@ changes earlier than 6 ps after the block's mean arrival at any corner.
 Expect the hold slacks of the block to read up to 6 ps lower in a flat run.
 
 =======  ======  ================  =============================================
-Mode     Corner  Worst hold, r11   Path
+Mode     Corner  Worst hold, r14   Path
 =======  ======  ================  =============================================
-func     SS      -1.4 ps           ``scan_in[13]`` to a read-out FIFO flop (SI)
-func     TT      +8.2 ps           the same
-func     FF      +4.6 ps           inside the refined-vector buffer
-shift    SS      -10.8 ps          ``rst_n`` to the core reset synchronizer
-shift    TT      -12.1 ps          the same
-shift    FF      -14.4 ps          the same
-outputs  SS      +94.6 ps          ``win_mv[18]``, minimum output delay 0
-outputs  TT      +62.7 ps          the same
-outputs  FF      +44.0 ps          the same
+func     SS      +25.0 ps          command queue to a list 1 mouth register
+func     TT      +16.3 ps          inside the read-out FIFO of list 1
+func     FF      +5.6 ps           write data into ``u_luma_l0_b2``
+shift    SS      +25.0 ps          the same as in ``func``
+shift    TT      +16.3 ps          the same as in ``func``
+shift    FF      +5.6 ps           the same as in ``func``
+outputs  SS      +94.6 ps          ``win_mv[18]``, minimum output delay 0 (r11)
+outputs  TT      +62.7 ps          the same (r11)
+outputs  FF      +44.0 ps          the same (r11)
 =======  ======  ================  =============================================
 
 Port budgets
@@ -333,15 +340,15 @@ Chains                          Clock     Flops
 15                              ``hclk``  57
 ==============================  ========  =====
 
-In run r11, ``scan_in[2]``, ``[10]``, ``[13]`` and ``[14]`` reach logic
-without a buffer. This is an open item.
+Every scan input has a port buffer, inserted after the chains are stitched
+(run r14, sign-off's electrical check).
 
 Power
 -----
 
-Run r11 gives 102.76 mW at TT in ``func``, with the sign-off workload
+Run r14 gives 102.48 mW at TT in ``func``, with the sign-off workload
 running ``clk`` at 909 ps and ``hclk`` at 2.5 ns. Glitch power is not
-counted.
+counted. The table gives run r11's parts, which total 102.76 mW.
 
 ===================  ========
 Part, run r11        mW

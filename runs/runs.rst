@@ -150,3 +150,13 @@ this table.
      - 4 router markers in the 44th pass
      - 12,584
      - 91,255
+   * - r14_route_eco_signoff
+     - 389c2db, 3c4de03, fdc534a
+     - SIGNOFF PASS of revision A after the ECO and Vt swap stages (own clock check fails at SS)
+     - +1.8
+     - 0.000
+     - +5.6
+     - 0
+     - 0 in judged rules (99 windows)
+     - 12,561
+     - 88,037

@@ -9,56 +9,55 @@ luma and chroma windows at the refined position to motion compensation. It
 is one flat block, `dmvr`, in ASAP7 at 1.1 GHz, with 14 SRAM macros, built in
 two outlines (revision A, and a shorter revision B) from one frozen netlist.
 
-![Revision A after detailed routing in the 44% outline (run r11)](runs/r11_route.png)
+![Revision A after the ECO stage in the 44% outline (run r14)](runs/r14_route.png)
 
-The block is **not signed off**. The last full `signoff run` is run r11's
-on revision A, which gave SIGNOFF FAIL: setup missed by 78.4 ps after
-extraction, hold by up to 14.4 ps, 195 pins broke the slew limit at SS,
-the deck found 162 markers of two rules, the static IR drop was 14.5%, and
-the clock skew at SS was 87.2 ps against 80. Each of those has a fix in
-the flow or the RTL since (runs r12 and r13): a pick register in the
-read-out, the grid with M7 straps (1.22% and 1.33% drop, no marker of
-either rule on run r11's placement), the wire estimate fitted to
-extraction, an ECO stage that repairs on the extracted parasitics, buffered
-scan inputs, a delay cell on the reset input, and sized macro clock
-buffers. Run r13 took revision A with all of them into detailed routing,
-which had 4 markers left in its 44th pass when this record was made, and
-revision B to global routing; no sign-off run has judged them yet (see
-`runs/r13_grid_estimate_eco.rst`). `signoff/pending` lists every open item
-with its figure.
+The block is **not signed off**. Revision A has a routed database from the
+committed flow (run r14): after the ECO and Vt swap stages, `signoff run`
+gives SIGNOFF PASS (28 checks passed, the rest not applicable). The
+project's own clock script still finds a skew of 90.0 ps at SS against 80
+ps, from one clock gate that hangs on an upper tree buffer without its
+leaf buffer. Revision B is taken to global routing only,
+so its sign-off, the kept-pin comparison of the routed databases and its
+hand-off views are still to come. `signoff/pending` lists every open item
+with its figure, and `runs/r14_route_eco_signoff.rst` gives the run.
 
 ## RTL freeze
 
 The RTL was frozen at commit 71a43d1. From there on, an RTL change needs a
 reason from a report, a review or a failing test. One change followed:
 commit 0fcd3c3 registers the picked window row beside the read-out's FIFO,
-for run r11's setup miss. The bench, mutants and coverage were run again
-on it (`make ci`); equivalence and gate-level simulation wait for the next
-full sign-off run. Revision B is built from revision A's netlist of this
-RTL.
+for run r11's setup miss. The bench, mutants, coverage, equivalence, the
+RTL match and gate-level simulation passed on it in run r14's sign-off.
+Revision B is built from revision A's netlist of this RTL.
 
 ## Targets and measured results
 
+Revision A, run r14 (commit fdc534a), on sign-off's extraction unless
+another source is named. Revision B is not routed yet.
+
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Function | bit-exact to the standard's DMVR rules | the bench passes all 12 runs on the RTL (e767442); on the synthesized and routed netlists from random starts before the pick register (r11) | sign-off bench (`make ci`), gatesim r11 |
-| Throughput | one 16x16 subblock every 64 cycles | 53.8 cycles | bench workload, `make ci` at e767442 |
-| Window latency | first window row within 64 cycles of the last reference row | 59 cycles (49 before the pick register) | bench workload, `make ci` at e767442 |
-| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30, 19 of 20 (the survivors change nothing at the ports, see the plan) | `make ci` at e767442 |
-| Coverage | 90% of lines and branches | 99.7% of lines, 99.1% of branches | `make ci` at e767442 |
-| Equivalence | final netlist equal to the synthesized one and the RTL | proved on run r11's routed netlist, clock gate copies included (5 of 38,457 points by 20,000 random cycles); not yet run on the RTL with the pick register | sign-off equiv and rtl, run r11 |
-| Core clock setup | 909 ps at SS, 0.63 V, 100 C, 5% OCV | missed in r11: -78.4 ps extracted, 1,058 endpoints; r13: -2.1 ps on the corrected global-route estimate (r11's database read -62.9 ps on it), not yet extracted | r11, r13 |
-| Hold | at SS, TT and FF | missed in r11: -1.4 ps in func (one unbuffered scan input), -10.8 to -14.4 ps in shift (reset input to its synchroniser); r13 buffers the input and delays the reset, +10.0 ps at global routing | r11, r13 |
+| Function | bit-exact to the standard's DMVR rules | the bench passes all runs on the RTL, and on the synthesized and final netlists from random starts | sign-off bench, gatesim, r14 |
+| Throughput | one 16x16 subblock every 64 cycles | 53.8 cycles | sign-off bench, r14 |
+| Window latency | first window row within 64 cycles of the last reference row | 59 cycles | sign-off bench, r14 |
+| Mutants | 26 of 30 and 14 of 20 caught | passed; 3 survivors, listed in the plan | sign-off mutants, r14 |
+| Coverage | 90% of lines and branches | passed | sign-off coverage, r14 |
+| Equivalence | final netlist equal to the synthesized one and the RTL | proved (5 of 39,855 RTL points by 20,000 random cycles) | sign-off equiv and rtl, r14 |
+| Core clock setup | 909 ps at SS, 0.63 V, 100 C, 5% OCV | +1.8 ps | sign-off slack, r14 |
+| Hold | at SS, TT and FF, both modes | +5.6 ps (FF) | sign-off slack, r14 |
+| Slew, capacitance, fanout | Liberty and SDC limits | no miss at any corner; every port buffered | sign-off electrical, r14 |
 | Fabric clock | 2.5 ns | met at placement (+788 ps) | r02 |
-| Clock tree | insertion at most 350 ps, skew at most 80 ps | extracted: SS 331.7 / 87.2 ps (skew missed), TT 265.9 / 68.5, FF 232.0 / 58.2 | r11, scripts/clock_tree.tcl |
-| SLVT | at most 25% of cells | 0.34% on the routed database | r11, scripts/slvt_share.tcl |
-| Utilization | 44% (B 48%), about 1.4:1 | A: 44.58% on the routed database, core 255.420 x 183.060 um, die 257.580 x 185.220 um (47,709 um2); B: 48.38%, die 257.580 x 176.040 um | r11, r10, scripts/utilization.tcl |
-| Kept pins | B keeps A's west, east and south pins and the north order | all 1,380 pins kept, and both trees within the limits (B: SS 315.0 / 73.8 ps) | r10, scripts/kept_pins.tcl |
-| Layers | signals M1 to M7, power M8 and M9 | the router used M2 to M7 only (920,791 um of wire), and the supply pins are the M9 straps | r11 |
-| IR drop | at most 2.5% per rail | missed in r11: VDD 14.5%, VSS 6.0%, in the gaps between macro pairs; the present grid on r11's placement: VDD 1.22%, VSS 1.33% | r11, r13 (grid) |
-| DRC, LVS | clean | LVS passes (traced, no device deck in the kit); DRC in r11: 126 M6.W.2 and 36 V7.M7.EN.1 markers in 99 of 494 windows, none of either on the present grid alone (two draws of 99 windows) | r11, r13 (grid) |
-| Cells | about 48,000 placed (corrected to about 95,000) | 73,023 at synthesis, 86,712 routed (taps and fill left out) | r11 |
-| Power | | 102.76 mW (sign-off's workload, TT) | r11 |
+| Clock tree | insertion at most 350 ps, skew at most 80 ps | SS 328.7 / 90.0 ps (skew missed), TT 265.9 / 77.7, FF 238.0 / 75.7; `hclk` at most 74.3 / 4.0 | r14, scripts/clock_tree.tcl |
+| SLVT | at most 25% of cells | 0.34% | r14, scripts/slvt_share.tcl |
+| Utilization | 44% (B 48%), about 1.4:1 | A: 45.91% on the final database, core 255.420 x 183.060 um, die 257.580 x 185.220 um (47,709 um2); B: not routed | r14, scripts/utilization.tcl |
+| Kept pins | B keeps A's west, east and south pins and the north order | all 1,380 pins kept on the clock tree databases; routed databases not compared | r13, scripts/kept_pins.tcl |
+| Layers | signals M1 to M7, power M8 and M9 | routing passes on M2 to M7 (888,730 um of wire), and the supply pins are the M9 straps | sign-off routing, r14 |
+| IR drop | at most 2.5% per rail | VDD 1.22%, VSS 1.30% (estimated SRAM power) | sign-off ir, r14 |
+| DRC, LVS | clean | no marker of a rule that stock blocks keep (99 of 494 windows); LVS passes (traced, no device deck in the kit) | sign-off drc and lvs, r14 |
+| Scan | full scan, chains shift | 16 chains, 11,919 flops shift | r14, scripts/scan_shift.py |
+| Reset | no unknown control output after reset | passes | r14, scripts/reset_x.py |
+| Cells | about 48,000 placed (corrected to about 95,000) | 72,956 at synthesis, 88,037 routed (taps and fill left out) | r14 |
+| Power | | 102.48 mW (sign-off's workload, TT) | r14 |
 
 ## What you need
 
@@ -77,13 +76,14 @@ The test command, which CI runs, is:
 It runs the model's checks, `signoff run signoff/dmvr.toml --only
 lock,design,bench,mutants,coverage`, the flow through global placement of
 revision A, `signoff run --early` on the placed database, and the
-floorplan and scan check. It took 733 s on a clean clone of commit 14b34bf. Other targets:
+floorplan and scan check. It took 805 s on a clean clone of commit 250eb76. Other targets:
 
 | Target | What it does |
 |---|---|
 | `make synth`, `make floorplan`, `make place` | one stage of revision A; `REV=b` for revision B |
 | `make cts`, `make global-route`, `make route` | the clock tree, global routing and detailed routing |
-| `make eco` | the ECO stage: extraction, repair on the extracted parasitics, and rerouting of the changed nets |
+| `make eco` | the ECO stage: extraction, repair on the extracted parasitics with margins, and rerouting of the changed nets and of any net on a router marker |
+| `make vt-swap` | swaps the drivers of pins over their slew limit to a faster Vt flavour, which changes no wire |
 | `make correlation` | the global-route estimate against the extraction of the routed database, path by path and layer by layer |
 | `make check-handoff` | each hand-off view against its source |
 | `make final` | the final database, DEF, netlist, SPEF and GDS |
@@ -97,8 +97,10 @@ Build results go to `build/`. Each stage is redone only when the content of
 its inputs changes: its stamp lists the common settings (`flow/dmvr/setup.tcl`),
 the settings of its own stage (`flow/dmvr/settings/`) and, from placement on,
 the wire estimate (`flow/dmvr/parasitics.tcl`). Synthesis to global routing
-takes about 40 minutes (run r13), and detailed routing 1 h 42 min on 8
-threads at a peak of 32 GB (run r11). `scripts/drop_map.py` draws sign-off's
+takes about 40 minutes (run r13). Detailed routing stops after 30 passes
+and took 2 h 19 min on 8 threads at a peak of 31.9 GB, the ECO stage 47
+minutes on 14 threads at 35.6 GB, and a full `signoff run` about 20 minutes
+(run r14). Only one detailed routing fits in 47 GB at a time. `scripts/drop_map.py` draws sign-off's
 IR maps and needs matplotlib (`pip install matplotlib`).
 `make REV=a signoff-run RECORD=1` writes the run's figures to
 `runs/signoff.csv`, which is committed.
@@ -109,3 +111,18 @@ IR maps and needs matplotlib (`pip install matplotlib`).
 - `doc/interface.rst`: ports, formats, registers and resets, enough to verify from
 - `doc/design_review.rst`: the review findings, fixes and covering tests
 - `runs/`: the table of runs and a record of each run that decided something
+
+## Release
+
+Release 1.0 has not been made, and the design is not signed off. What
+stands between it and the release:
+
+- the clock skew at SS on revision A, 90.0 ps against 80 ps (own clock
+  script, run r14);
+- revision B: detailed routing, the ECO and Vt swap stages, GDS and
+  `signoff run -D rev=b`, none yet run;
+- the kept-pin and clock comparison on both routed databases;
+- revision B's hand-off views, and revision A's from a database that meets
+  every target;
+- one `make signoff` from a clean clone, then `signoff run --release` on
+  each revision.
