@@ -151,6 +151,37 @@ $port_buffer setPlacementStatus PLACED
 global_connect
 detailed_placement
 
+# Give every clock gate and matched buffer a leaf buffer. The builder can
+# hang a lone sink straight on an upper tree buffer, and its registers are
+# then clocked a whole stage early (run r14: one gate, 90 ps of skew at SS).
+set leaf_master ""
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_leaf_* [$inst getName]]} {
+    set leaf_master [[$inst getMaster] getName]
+    break
+  }
+}
+if {$leaf_master eq ""} {
+  error "the clock tree has no leaf buffer"
+}
+set unbuffered 0
+foreach sink [concat [flow_insts_of ICG*] [lmap name [lsearch -all -inline [lmap inst [$block getInsts] {$inst getName}] clkbuf_match_*] {$block findInst $name}]] {
+  set pin [expr {[string match ICG* [[$sink getMaster] getName]] ? "CLK" : "A"}]
+  set driver [[[$sink findITerm $pin] getNet] getFirstOutput]
+  if {$driver eq "NULL" || [string match clkbuf_leaf_* [[$driver getInst] getName]]} continue
+  incr unbuffered
+  insert_buffer -buffer_cell $leaf_master -load_pins [get_pins [$sink getName]/$pin] \
+    -buffer_name clkbuf_leaf_added -net_name clknet_leaf_added
+  set net [[$sink findITerm $pin] getNet]
+  $net setSigType CLOCK
+  flow_note "[$sink getName] was driven by [[$driver getInst] getName], now by [[[$net getFirstOutput] getInst] getName] ($leaf_master)"
+}
+if {$unbuffered > 0} {
+  global_connect
+  detailed_placement
+}
+flow_note "$unbuffered clock gates and matched buffers given a leaf buffer"
+
 # Clock pins of the registers below a tree cell
 proc cone_pins {inst} {
   set pins {}
