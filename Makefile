@@ -222,7 +222,8 @@ handoff: $(FLOW_BUILD)/6_final.gds
 	cp $(FLOW_BUILD)/pins.txt $(HANDOFF)/$(BLOCK)_pins.txt
 	rm -f $(HANDOFF)/*.log
 	python3 scripts/handoff_note.py --report build/signoff/full_$(REV)/report.json --odb $(FLOW_BUILD)/6_final.odb \
-	  --revision $(REV) --commit $$(git rev-parse --short HEAD) --output $(HANDOFF)/README.txt
+	  --revision $(REV) --commit $$(git rev-parse --short HEAD) --clock-figures $(FLOW_BUILD)/reports/6_final_clock.txt \
+	  --output $(HANDOFF)/README.txt
 	echo "The kit's extraction rules hold one process corner, so the three SPEF files are one extraction." >> $(HANDOFF)/README.txt
 	echo "The SRAM macros have a typical view only, so their arcs in every model are typical timing with the constraints' 10% derate, and rest on an estimate." >> $(HANDOFF)/README.txt
 	@echo "[make] hand-off views of revision $(REV) in $(HANDOFF)"

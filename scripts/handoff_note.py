@@ -22,6 +22,7 @@ def main():
     parser.add_argument("--odb", required=True, help="the final database that the views come from")
     parser.add_argument("--revision", required=True)
     parser.add_argument("--commit", required=True)
+    parser.add_argument("--clock-figures", required=True, help="the clock script's figures for this database")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
@@ -49,6 +50,19 @@ def main():
     else:
         lines.append(f"Not signed off: SIGNOFF {verdict} on this database, missed in: {', '.join(missed)}.")
         lines.append("These views serve for floorplanning and early timing of the top only.")
+
+    # The clock limits are judged by the project's own script
+    clock_misses = None
+    if os.path.isfile(args.clock_figures) and os.path.getmtime(args.clock_figures) >= os.path.getmtime(args.odb):
+        with open(args.clock_figures) as handle:
+            rows = [line.split() for line in handle if not line.startswith(("#", "database"))]
+        if not rows or any(row[-1] not in ("pass", "FAIL") for row in rows):
+            sys.exit(f"handoff note: unreadable clock figures in {args.clock_figures}")
+        clock_misses = [" ".join(row[:3] + [field for field in row if field.startswith(("insertion", "skew"))]) for row in rows if row[-1] == "FAIL"]
+    if clock_misses is None:
+        lines.append("The clock script has not been run on this database, so insertion delay and skew are not judged.")
+    elif clock_misses:
+        lines.append("The clock script misses its limits (350 ps insertion, 80 ps skew): " + "; ".join(clock_misses) + ".")
     with open(args.output, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print("[handoff] " + " ".join(lines[1:]))
