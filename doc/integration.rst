@@ -409,14 +409,14 @@ top. For a flat run, read the netlist and link it into the top, and read the
 SPEF for the block's instance.
 
 Views built from a database that misses a target are marked as such here.
-Revision A's views were built from run r11's database, which misses setup,
-hold, slew, IR drop, DRC and the SS skew. Use them for floorplanning the
-top only. The first clock-to-output entries of the three models
-(329.2 ps slow, 229.7 ps typical, 172.5 ps fast) show that each model has
-the delays of its corner. These views predate the read-out's pick register
-(Caddisfly-DMVR plan, Pipeline). The pick register changes no port or
-budget, and raises the workload's window latency to 59 cycles (the limit is
-64). Revision B has not yet been routed, and its views do not exist yet.
+Revision A's views come from run r14's final database (commit fdc534a),
+which passes sign-off but misses the clock skew limit at SS (90.0 ps against
+80 ps), and their README.txt says so. The clock tree will change to mend
+that, so use them for floorplanning the top and for early timing only.
+``make check-handoff`` passed on them: the abstract's 1,380 pins against the
+pin map and the database, each model against its corner (9,842 of 9,842
+clock-to-output points ordered slow, typical, fast), the netlist against
+the database, and the GDS's top cell and 1,406 pin shapes. Revision B has not yet been routed, and its views do not exist yet.
 
 Sign-off of a top that contains the block as a hardened block requires the
 sign-off run of the block to pass on the same GDS and RTL. Until the block

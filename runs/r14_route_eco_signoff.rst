@@ -191,3 +191,27 @@ What was not run
   the flow's timing and sign-off's on the same extraction.
 - The fix of the clock gate on the upper tree, which needs the clock tree
   stage and everything after it again.
+
+Leaf buffer for gates on the upper tree
+---------------------------------------
+
+After this run the clock tree stage (commit c6c3220) checks every clock gate
+and matched buffer, and puts a leaf buffer (the master of the tree's own
+leaf buffers) in front of any whose clock comes from another tree buffer.
+Run again from run r13's placement in a separate folder, it found the
+same gate on ``clkbuf_3_5_0_clk`` and also the matched buffer
+``clkbuf_match_3`` on ``clkbuf_3_1_0_clk``. On placement parasitics (``make
+check-clock`` on ``4_cts``):
+
+============  ==================  ==================
+Corner        Run r13 (``clk``)   With leaf buffers
+============  ==================  ==================
+SS            329.9 / 75.7 ps     329.9 / 51.0 ps
+TT            271.7 / 72.0 ps     271.7 / 51.6 ps
+FF            241.6 / 70.2 ps     241.6 / 53.0 ps
+============  ==================  ==================
+
+(insertion / skew.) Extraction added 14.3 ps to the SS skew of run r14's
+tree. Hold repair at the clock tree put in 4,322 buffers against 4,341.
+Nothing after the clock tree was run on this version, so revision A's
+signed-off database and views are those of commit fdc534a.

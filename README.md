@@ -12,14 +12,17 @@ two outlines (revision A, and a shorter revision B) from one frozen netlist.
 ![Revision A after the ECO stage in the 44% outline (run r14)](runs/r14_route.png)
 
 The block is **not signed off**. Revision A has a routed database from the
-committed flow (run r14): after the ECO and Vt swap stages, `signoff run`
-gives SIGNOFF PASS (28 checks passed, the rest not applicable). The
-project's own clock script still finds a skew of 90.0 ps at SS against 80
-ps, from one clock gate that hangs on an upper tree buffer without its
-leaf buffer. Revision B is taken to global routing only,
-so its sign-off, the kept-pin comparison of the routed databases and its
-hand-off views are still to come. `signoff/pending` lists every open item
-with its figure, and `runs/r14_route_eco_signoff.rst` gives the run.
+flow of commit fdc534a (run r14): after the ECO and Vt swap stages,
+`signoff run` gives SIGNOFF PASS (28 checks passed, the rest not
+applicable). The project's own clock script still finds a skew of 90.0 ps
+at SS against 80 ps, from one clock gate that hangs on an upper tree
+buffer without its leaf buffer. The clock tree stage now puts a leaf
+buffer in front of such a gate (commit c6c3220), which takes the SS skew on
+revision A's placement from 75.7 to 51.0 ps, so the flow from the clock
+tree on must run again. Revision B is taken to global routing only, so its
+sign-off, the kept-pin comparison of the routed databases and its hand-off
+views are still to come. `signoff/pending` lists every open item with its
+figure, and `runs/r14_route_eco_signoff.rst` gives the run.
 
 ## RTL freeze
 
