@@ -79,7 +79,7 @@ The test command, which CI runs, is:
 It runs the model's checks, `signoff run signoff/dmvr.toml --only
 lock,design,bench,mutants,coverage`, the flow through global placement of
 revision A, `signoff run --early` on the placed database, and the
-floorplan and scan check. It took 805 s on a clean clone of commit 250eb76. Other targets:
+floorplan and scan check. It took 723 s on a clean clone of commit 743c105. Other targets:
 
 | Target | What it does |
 |---|---|
