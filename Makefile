@@ -153,7 +153,7 @@ $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_2_route.stamp
 eco: $(FLOW_BUILD)/5_3_eco.odb
 
 $(FLOW_BUILD)/5_3_eco.stamp: $(FLOW_BUILD)/5_2_route.odb FORCE
-	$(call stamp,$< $(SDC) $(SETUP) $(PARASITICS) $(BLOCK_FLOW)/eco.tcl,$(SDC))
+	$(call stamp,$< $(SDC) $(SETUP) $(PARASITICS) $(BLOCK_FLOW)/extraction.tcl $(BLOCK_FLOW)/eco.tcl,$(SDC))
 
 $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_3_eco.stamp
 	$(call run,5_3_eco,env ECO_FROM=5_2_route ECO_TO=5_3_eco $(OPENROAD) $(BLOCK_FLOW)/eco.tcl)
@@ -176,7 +176,7 @@ $(FLOW_BUILD)/5_4_vt_swap.odb: $(FLOW_BUILD)/5_4_vt_swap.stamp
 final: $(FLOW_BUILD)/6_final.gds
 
 $(FLOW_BUILD)/6_final.stamp: $(FLOW_BUILD)/5_4_vt_swap.odb FORCE
-	$(call stamp,$< $(SDC) $(SETUP) $(BLOCK_FLOW)/final.tcl flow/picture.tcl,$(SDC))
+	$(call stamp,$< $(SDC) $(SETUP) $(BLOCK_FLOW)/extraction.tcl $(BLOCK_FLOW)/final.tcl flow/picture.tcl,$(SDC))
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_final.stamp
 	$(call run,6_final,$(OPENROAD) $(BLOCK_FLOW)/final.tcl)

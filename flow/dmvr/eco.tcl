@@ -2,6 +2,7 @@
 
 source $::env(FLOW_DIR)/lib.tcl
 source $::env(FLOW_DIR)/dmvr/setup.tcl
+source $::env(FLOW_DIR)/dmvr/extraction.tcl
 set out $::env(STAGE_DIR)
 
 # Use 14 threads here. The stage's detailed routing needs about 30 GB, so
@@ -11,7 +12,11 @@ set thread_count 14
 # Each round starts from the database that the last one saved
 set from $::env(ECO_FROM)
 set to $::env(ECO_TO)
-set eco_setup_margin 20
+
+# Repair setup to 60 ps. In run r14 the worst path lost 58 ps between the
+# repair and the extraction of the rerouted database (+20 ps, then -38.4 ps
+# on one extraction), mostly on the nets that the repair made.
+set eco_setup_margin 60
 set reports $out/reports
 file mkdir $reports
 
@@ -19,12 +24,13 @@ file mkdir $reports
 # sign-off does, and read the result into every corner. Extraction rewrites
 # the wires that it reads and drops the router's patches, so it never runs
 # on the database that is repaired, routed and saved here. The kit's rules
-# hold one process corner.
+# hold one process corner, and the vias get the kit's resistance.
 proc eco_extract {db} {
   set spef [file rootname $db].spef
   set script [file rootname $db]_extract.tcl
   set fh [open $script w]
   puts $fh [list read_db $db]
+  puts $fh [kit_cut_commands]
   puts $fh [list define_process_corner -ext_model_index 0 rcx]
   puts $fh [list extract_parasitics -ext_model_file $::platform/rcx_patterns.rules]
   puts $fh [list write_spef $spef]

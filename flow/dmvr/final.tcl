@@ -2,6 +2,7 @@
 
 source $::env(FLOW_DIR)/lib.tcl
 source $::env(FLOW_DIR)/dmvr/setup.tcl
+source $::env(FLOW_DIR)/dmvr/extraction.tcl
 set out $::env(STAGE_DIR)
 set reports $out/reports
 file mkdir $reports
@@ -18,8 +19,9 @@ write_verilog -remove_cells [concat $filler_cells $tap_cell] $out/6_final.v
 write_sdc -no_timestamp $out/6_final.sdc
 flow_note "wrote the DEF, netlist and constraints"
 
-# Extract with the kit's rules, which hold one process corner, and time
-# both corners on the one file
+# Extract with the kit's rules and via resistance, as sign-off does. The
+# rules hold one process corner, so both corners are timed on one file.
+eval [kit_cut_commands]
 define_process_corner -ext_model_index 0 rcx
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/6_final.spef
