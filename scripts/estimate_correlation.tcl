@@ -232,7 +232,11 @@ if {$side eq "extraction"} {
   foreach row [read_table $work_dir/extraction.txt] {
     if {[lindex $row 0] ne "path"} continue
     set end [lindex $row 1]
-    set path_ends [find_timing_paths -path_delay max -to [get_pins $end] -group_path_count 1 -endpoint_path_count 1]
+    set target [get_ports -quiet $end]
+    if {[llength $target] == 0} {
+      set target [get_pins $end]
+    }
+    set path_ends [find_timing_paths -path_delay max -to $target -group_path_count 1 -endpoint_path_count 1]
     if {[llength $path_ends] == 0} {
       fail "no path to $end on the estimate"
     }
