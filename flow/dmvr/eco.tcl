@@ -13,10 +13,11 @@ set thread_count 14
 set from $::env(ECO_FROM)
 set to $::env(ECO_TO)
 
-# Repair setup to 60 ps. In run r14 the worst path lost 58 ps between the
-# repair and the extraction of the rerouted database (+20 ps, then -38.4 ps
-# on one extraction), mostly on the nets that the repair made.
-set eco_setup_margin 60
+# Repair setup to 40 ps, above the 33 ps by which the nets that repair
+# makes came out slower once routed (run r14). On r14's routed database
+# and the kit's extraction that takes in 219 endpoints, against 1,157 at
+# 60 ps and the 595 that r14's repair took on the doubled via resistance.
+set eco_setup_margin 40
 set reports $out/reports
 file mkdir $reports
 
