@@ -235,19 +235,25 @@ flow_note "[dict size $reroute] nets to reroute"
 # Route the nets without wires afresh. The global router leaves every net
 # that has detailed wires, and its guides, as they are. Detailed routing
 # can stop on a pin with no access point (DRT-1231) on a net that kept its
-# wires, so that net is ripped up too and the routing runs again.
+# wires, so that net is ripped up too and the routing runs again. The
+# error that reaches Tcl holds only the message number, so the pin is read
+# from the router's own output.
 for {set attempt 1} {1} {incr attempt} {
   global_route -congestion_report_file $reports/${to}_congestion.rpt -verbose
   flow_note "global routing done"
+  set route_log $reports/${to}_route_$attempt.log
   if {![catch {
-    detailed_route \
+    tee -file $route_log [list detailed_route \
       -output_drc $reports/${to}_drc.rpt \
       -drc_report_iter_step 5 \
-      -verbose 1
+      -verbose 1]
   } message]} {
     break
   }
-  if {$attempt == 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin]} {
+  set fh [open $route_log]
+  set route_text [read $fh]
+  close $fh
+  if {$attempt == 3 || ![regexp {Pin (\S+) does not have access point} $route_text -> pin]} {
     error "ECO detailed routing failed: $message"
   }
   set iterm [$block findITerm $pin]
