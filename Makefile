@@ -153,7 +153,7 @@ $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_2_route.stamp
 eco: $(FLOW_BUILD)/5_3_eco.odb
 
 $(FLOW_BUILD)/5_3_eco.stamp: $(FLOW_BUILD)/5_2_route.odb FORCE
-	$(call stamp,$< $(SDC) $(SETUP) $(PARASITICS) $(BLOCK_FLOW)/extraction.tcl $(BLOCK_FLOW)/eco.tcl,$(SDC))
+	$(call stamp,$< $(SDC) $(SETUP) $(PARASITICS) $(BLOCK_FLOW)/extraction.tcl $(BLOCK_FLOW)/eco.tcl $(BLOCK_FLOW)/eco_route.tcl,$(SDC))
 
 $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_3_eco.stamp
 	$(call run,5_3_eco,env ECO_FROM=5_2_route ECO_TO=5_3_eco $(OPENROAD) $(BLOCK_FLOW)/eco.tcl)

@@ -232,60 +232,51 @@ proc eco_destroy_wires {nets} {
 eco_destroy_wires [dict values $reroute]
 flow_note "[dict size $reroute] nets to reroute"
 
-# Route the nets without wires afresh. The global router leaves every net
-# that has detailed wires, and its guides, as they are. Detailed routing
-# can stop on a pin with no access point (DRT-1231) on a net that kept its
-# wires, so that net is ripped up too and the routing runs again. The
-# error that reaches Tcl holds only the message number, so the pin is read
-# from the router's own output.
+# Save the repaired database without the wires of the nets to reroute,
+# and route it in a session of its own. Detailed routing can stop on a pin
+# with no access point (DRT-1231) on a net that kept its wires. That net is
+# then ripped up too and the routing runs again, from the saved database:
+# a stopped route leaves partial wires behind (run r15: after two stops in
+# one session, 9,672 markers on 3,034 nets that no later pass removed).
+set unrouted $out/${to}_unrouted.odb
+write_db $unrouted
+set ripup_file $out/${to}_ripup.txt
+set ripped {}
 for {set attempt 1} {1} {incr attempt} {
-  global_route -congestion_report_file $reports/${to}_congestion.rpt -verbose
-  flow_note "global routing done"
+  set fh [open $ripup_file w]
+  puts $fh [join $ripped \n]
+  close $fh
   set route_log $reports/${to}_route_$attempt.log
+  file delete $route_log
+  set ::env(ECO_UNROUTED) $unrouted
+  set ::env(ECO_RIPUP) $ripup_file
+  set ::env(ECO_ROUTE_LOG) $route_log
+  flow_note "routing attempt $attempt"
   if {![catch {
-    tee -file $route_log [list detailed_route \
-      -output_drc $reports/${to}_drc.rpt \
-      -drc_report_iter_step 5 \
-      -verbose 1]
+    exec openroad -no_init -no_splash -exit $::env(FLOW_DIR)/dmvr/eco_route.tcl >@ stdout 2>@ stderr
   } message]} {
     break
   }
-  set fh [open $route_log]
-  set route_text [read $fh]
-  close $fh
-  if {$attempt == 3 || ![regexp {Pin (\S+) does not have access point} $route_text -> pin]} {
-    error "ECO detailed routing failed: $message"
+  set route_text ""
+  if {[file readable $route_log]} {
+    set fh [open $route_log]
+    set route_text [read $fh]
+    close $fh
+  }
+  if {$attempt == 5 || ![regexp {Pin (\S+) does not have access point} $route_text -> pin]} {
+    error "ECO routing failed: $message"
   }
   set iterm [$block findITerm $pin]
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    error "ECO detailed routing failed on pin $pin, which is on no net"
+    error "ECO routing failed on pin $pin, which is on no net"
   }
+  lappend ripped [[$iterm getNet] getName]
   flow_note "no access point on $pin, its net ripped up"
-  eco_destroy_wires [list [$iterm getNet]]
 }
-set markers [detailed_route_num_drvs]
-flow_note "detailed routing done, router markers left: $markers"
-
-# Fill the rows again, then connect the new cells to the supplies
-filler_placement $filler_cells
-global_connect
-check_placement -verbose
-
-set failures [flow_check_macros]
-incr failures [flow_check_supplies]
-if {$failures > 0 || $markers > 0} {
-  set db $out/$to-failed.odb
-  write_db $db
-} else {
-  set db $out/$to.odb
-  flow_save $db
-}
+file delete $unrouted
+set db $out/$to.odb
 
 # Time the routed result
 eco_extract $db
 flow_note_slack "rerouted"
 eco_report $timing_report "After the ECO, on the extraction of [file tail $db]"
-
-if {$failures > 0 || $markers > 0} {
-  error "$failures ECO checks failed, $markers router markers left"
-}
