@@ -101,3 +101,70 @@ The ECO's setup margin of 20 ps on the doubled figures took in 595
 endpoints. It is now 40 ps on the kit's (commit c0b440d), which covers the
 33 ps by which the nets that repair makes came out slower once routed in
 r14, and takes in 219 endpoints on r14's database.
+
+Revision A from the clock tree
+------------------------------
+
+Revision A ran again from run r13's placement (unchanged since) on commit
+743c105, then through detailed routing, the ECO, the Vt swap and the final
+stage on the commits above, at 8 threads (the ECO at 14).
+
+The clock tree stage gave ``u_icg_copy13`` of
+``g_list[1].g_pair[2].u_arbiter.g_mouth[0]`` and ``clkbuf_match_3`` a leaf
+buffer each; the rest of the stage is as in run r13.
+
+.. code-block:: text
+
+   [flow   34.5 s] 2 clock gates and matched buffers given a leaf buffer
+   [flow  326.1 s] hold repaired: setup worst 0.1 ps, total 0.0 ps, hold worst 10.0 ps, 89719 cells, 12331.5 um2
+   [flow 1263.3 s] repaired: setup worst -10.9 ps, total -45.1 ps, hold worst 10.0 ps, 91158 cells, 12574.3 um2
+
+Detailed routing stopped after 30 passes with 3 markers, in 1 h 58 min at
+a peak of 32.3 GB. Markers after each pass: 48,756, 13,254, 11,385, 2,707,
+1,284, 600, and 5 after pass 21.
+
+The ECO stage timed the routed database on the kit's extraction at -11.5
+ps (total -20.2 ps), so the global-route estimate of -10.9 ps was 0.6 ps
+optimistic at the worst slack. Its repair reached +31.9 ps on its own
+estimate of the changed nets, not the 40 ps margin:
+
+.. code-block:: text
+
+   [flow  128.9 s] routed: setup worst -11.5 ps, total -20.2 ps, hold worst 6.1 ps, 475180 cells, 23357.9 um2
+   [flow  234.5 s] setup repaired: setup worst 31.9 ps, total 0.0 ps, hold worst -1.5 ps, 91363 cells, 12605.4 um2
+   [flow  240.0 s] hold repaired: setup worst 31.9 ps, total 0.0 ps, hold worst 10.0 ps, 91445 cells, 12613.7 um2
+   [flow  241.6 s] 291 cells added, 117 resized, 227 swapped in Vt, 4 removed
+   [flow  246.1 s] 816 nets to reroute
+
+Its detailed routing stopped five minutes into the first pass:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_luma_l0_b1.u_macro/rd_out[44] does not have access point
+   Error: eco.tcl, 259 ECO detailed routing failed: DRT-1231
+
+The stage was meant to rip up the net of such a pin and route again, but
+the error that reaches Tcl holds only ``DRT-1231``, so it found no pin and
+stopped. The router's output now goes to a file by ``tee`` as well, and the
+pin is read from there (commit aed50bf).
+
+With that fix the stage ripped up the net of ``rd_out[44]`` and routed
+again in the same session. The second attempt stopped the same way on
+``u_luma_l0_b1.u_macro/wd_in[11]`` (the net of ``place14082``, which had
+kept its wires), and the third ran on, but its markers stayed at 9,672,
+on 3,034 nets, from the eighth pass to the fortieth:
+
+.. code-block:: text
+
+   [flow  791.7 s] no access point on u_luma_l0_b1.u_macro/rd_out[44], its net ripped up
+   [flow 1379.2 s] no access point on u_luma_l0_b1.u_macro/wd_in[11], its net ripped up
+   [INFO DRT-0199]   Number of violations = 9672.
+
+The 816 nets of the ECO cannot hold markers on 3,034 nets, so the stopped
+routes had left partial wires in the database, which the later passes
+treated as routed. The stage was stopped. It now saves the repaired
+database without the wires to reroute, and runs each routing attempt in a
+session of its own from that file, with the nets of every pin that an
+earlier attempt stopped on ripped up as well, up to five attempts (commit
+9a1f817). The parent session keeps the repaired netlist and times the
+routed result on its extraction.
