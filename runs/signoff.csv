@@ -2,16 +2,16 @@ name,figure,value
 dmvr-a,bench_cycles,2911
 dmvr-a,bench_subblock_cycles,53.83
 dmvr-a,bench_window_latency_cycles,59
-dmvr-a,cell_area_um2,12560.5
+dmvr-a,cell_area_um2,12500.9
 dmvr-a,core_area_um2,46757.2
 dmvr-a,die_area_um2,47709
 dmvr-a,excepted_endpoints,317
 dmvr-a,exceptions,19
-dmvr-a,hold_slack_ns,0.005629
+dmvr-a,hold_slack_ns,0.009987
 dmvr-a,max_delays_ns,13.409
 dmvr-a,period_ns,0.909
-dmvr-a,power_mw,102.479
-dmvr-a,setup_slack_ns,0.001773
+dmvr-a,power_mw,102.412
+dmvr-a,setup_slack_ns,0.014731
 dmvr-a,synth_cells,72956
 dmvr-a,timed_endpoints,56725
-dmvr-a,wire_length_um,888732
+dmvr-a,wire_length_um,886430
