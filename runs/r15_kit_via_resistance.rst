@@ -168,3 +168,81 @@ session of its own from that file, with the nets of every pin that an
 earlier attempt stopped on ripped up as well, up to five attempts (commit
 9a1f817). The parent session keeps the repaired netlist and times the
 routed result on its extraction.
+
+The run from the saved database stopped on the same two pins, ripped up
+both nets, and routed clean in its third attempt, with 0 markers after 7
+passes (6,857, 755, 513, 73, 17, 17, 0) in 27 minutes. The whole stage took
+50 minutes.
+
+.. code-block:: text
+
+   [flow  720.0 s] no access point on u_luma_l0_b1.u_macro/rd_out[44], its net ripped up
+   [flow   20.8 s] u_luma_l0_b1.read_data[44] ripped up
+   [flow   20.8 s] net14081 ripped up
+   [flow 1635.3 s] wrote 5_3_eco.odb
+   [flow 3033.4 s] rerouted: setup worst 14.7 ps, total 0.0 ps, hold worst 10.0 ps, 91445 cells, 12613.7 um2
+
+The repair's +31.9 ps became +14.7 ps once routed and extracted, a loss of
+17.2 ps. The flow counted no slew miss at SS or FF, so the Vt swap stage
+swapped nothing.
+
+Sign-off
+--------
+
+``make REV=a final`` and ``make REV=a signoff-run RECORD=1`` on commit
+9a1f817, alone on the machine (17 minutes):
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 279 s
+   PASS  slack        36 of 36 items passed, 281 s
+   PASS  ir           2 of 2 items passed, 618 s
+   PASS  clocks       16 of 16 items passed, 795 s
+   PASS  drc          3 of 3 items passed, 1025 s
+   SIGNOFF PASS dmvr-a: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+==========================  ======================  ======================
+Item                        Run r14                 Run r15
+==========================  ======================  ======================
+Setup, SS, func             +1.8 ps                 +14.7 ps
+Hold, FF                    +5.6 ps                 +10.0 ps
+Hold, SS / TT               +25.0 / +16.3 ps        +24.0 / +15.5 ps
+Slew, capacitance, fanout   no miss                 no miss
+DRC markers, judged rules   0 (99 windows)          0 (99 windows)
+IR drop, VDD / VSS          1.22% / 1.30%           1.22% / 1.30%
+Wire                        888,732 um              886,430 um
+Cells (sign-off)            88,037                  87,576
+Power, TT                   102.48 mW               102.41 mW
+==========================  ======================  ======================
+
+The lock check was not applicable in the second working copy, as in r14.
+
+Own checks on the final database
+--------------------------------
+
+=============================  ==========================================  ======
+Check                          Figure                                      Result
+=============================  ==========================================  ======
+Clock tree, ``clk``, SS        insertion 318.6 ps, skew 60.2 ps            pass
+Clock tree, ``clk``, TT        insertion 259.4 ps, skew 57.2 ps            pass
+Clock tree, ``clk``, FF        insertion 230.5 ps, skew 57.6 ps            pass
+Clock tree, ``hclk``           at most 74.0 ps, skew at most 3.7 ps        pass
+Utilization                    45.69% (12,500.9 um2, 87,576 cells)          pass
+SLVT share                     0.36% (315 cells)                           pass
+Scan shift                     16 chains, 11,919 flops                     pass
+=============================  ==========================================  ======
+
+(``func`` and ``shift`` give the same tree figures, on the final stage's
+SPEF, which is now sign-off's extraction.) The four-state reset check runs
+on the synthesized netlist, which has not changed since run r14, and was
+not run again.
+
+What was not run
+----------------
+
+- Revision B's detailed routing. The ECO's two failures took the machine
+  time that was planned for it.
+- ``make correlation`` on this run's databases; the estimate figure above
+  comes from the ECO stage's own timing of the routed database.
+- A second ECO run from the same database, so the stage's repeatability at
+  14 threads is not shown.
