@@ -8,14 +8,14 @@ gives what you need to place the block in the top, connect its pins and
 supplies, balance your clock trees with the block's tree, and time its
 ports.
 
-Each figure below names the run that produced it. Run r14 is revision A
-routed in detail, repaired by the ECO stage and extracted, run r11 an
-earlier routed database of revision A, and runs r10 and r13 revision B
-taken to global routing only. The block is not signed off. On run r14's
-database the sign-off timing, slew, DRC, LVS and IR checks pass, but the
-clock skew at SS is 90.0 ps against a limit of 80 ps, and revision B has
-not been routed in detail, so the figures that need its routed database
-are shown as not yet measured.
+Each figure below names the run that produced it. Run r15 is revision A
+routed in detail, repaired by the ECO stage and extracted with sign-off's
+via resistance, run r14 the database before it, run r11 an earlier routed
+database of revision A, and runs r10 and r13 revision B taken to global
+routing only. The block is not signed off. On run r15's database revision
+A passes sign-off and the project's own checks, but revision B has not been
+routed in detail, so the figures that need its routed database are shown
+as not yet measured.
 
 Outlines
 --------
@@ -172,13 +172,13 @@ Previous, without M7 straps     r11, routed       14.51%           5.96%        
                                                   (101.5 mV)       (41.7 mV)
 Current, M7 straps at 14.4 um   r11's placement   1.22%            1.33%            estimate
                                                   (8.54 mV)        (9.30 mV)
-Current, revision A routed      r14, routed       1.22%            1.30%            r14 result
+Current, revision A routed      r15, routed       1.22%            1.30%            r15 result
                                                   (8.53 mV)        (9.11 mV)
 Current, revision B routed      not built yet     not yet          not yet
                                                   measured         measured
 ==============================  ================  ===============  ===============  ==========
 
-On revision A's routed database (run r14, 102.48 mW at TT) the current
+On revision A's routed database (run r15, 102.41 mW at TT) the current
 grid drops 1.22% on ``VDD`` and 1.30% on ``VSS``, as the estimate on run
 r11's placement gave. The figures rest on the estimated macro power (see
 Estimates). The top may drop 1.28% on ``VDD`` and 1.20% on ``VSS`` up to
@@ -203,11 +203,11 @@ Revision    Corner  clk       clk       clk       clk mean    hclk      hclk mea
                     latest    earliest  skew      at          latest    at
                                                   registers             registers
 ==========  ======  ========  ========  ========  ==========  ========  ==========
-A, r14      SS      328.7     238.8     90.0      not         74.3      not
+A, r15      SS      318.6     258.4     60.2      not         74.0      not
                                                   measured              measured
-A, r14      TT      265.9     188.2     77.7      not         55.2      not
+A, r15      TT      259.4     202.2     57.2      not         54.6      not
                                                   measured              measured
-A, r14      FF      238.0     162.3     75.7      not         45.6      not
+A, r15      FF      230.5     172.9     57.6      not         44.6      not
                                                   measured              measured
 A, r11      SS      331.7     244.5     87.2      275.0       71.6      65.2
 A, r11      TT      265.9     197.5     68.5      217.6       52.9      48.2
@@ -225,11 +225,8 @@ B, routed   all     not yet   not yet   not yet   not yet     not yet   not yet
 All figures are in ps.
 
 The limits are 350 ps for insertion and 80 ps for skew at each corner.
-Revision A misses the skew limit at SS. In run r14 its earliest pins are
-the 16 registers behind one clock gate of the list 1 mouth registers,
-which hangs on an upper tree buffer without a leaf buffer. The mean
-arrivals were not measured in run r14, and run r11's are given as a guide
-only.
+Revision A meets both limits at every corner in run r15. The mean arrivals
+were not measured in run r15, and run r11's are given as a guide only.
 
 The port budgets assume that the reference cache and motion compensation
 clock their port registers at the block's mean arrival. Balance their trees
@@ -249,14 +246,14 @@ changes earlier than 6 ps after the block's mean arrival at any corner.
 Expect the hold slacks of the block to read up to 6 ps lower in a flat run.
 
 =======  ======  ================  =============================================
-Mode     Corner  Worst hold, r14   Path
+Mode     Corner  Worst hold, r15   Path
 =======  ======  ================  =============================================
-func     SS      +25.0 ps          command queue to a list 1 mouth register
-func     TT      +16.3 ps          inside the read-out FIFO of list 1
-func     FF      +5.6 ps           write data into ``u_luma_l0_b2``
-shift    SS      +25.0 ps          the same as in ``func``
-shift    TT      +16.3 ps          the same as in ``func``
-shift    FF      +5.6 ps           the same as in ``func``
+func     SS      +24.0 ps          command queue to a list 1 mouth register
+func     TT      +15.5 ps          inside the read-out FIFO of list 1
+func     FF      +10.0 ps          between two list 0 mouth registers
+shift    SS      +24.0 ps          the same as in ``func``
+shift    TT      +15.5 ps          the same as in ``func``
+shift    FF      +10.0 ps          the same as in ``func``
 outputs  SS      +94.6 ps          ``win_mv[18]``, minimum output delay 0 (r11)
 outputs  TT      +62.7 ps          the same (r11)
 outputs  FF      +44.0 ps          the same (r11)
@@ -346,7 +343,7 @@ Every scan input has a port buffer, inserted after the chains are stitched
 Power
 -----
 
-Run r14 gives 102.48 mW at TT in ``func``, with the sign-off workload
+Run r15 gives 102.41 mW at TT in ``func``, with the sign-off workload
 running ``clk`` at 909 ps and ``hclk`` at 2.5 ns. Glitch power is not
 counted. The table gives run r11's parts, which total 102.76 mW.
 
@@ -409,14 +406,14 @@ top. For a flat run, read the netlist and link it into the top, and read the
 SPEF for the block's instance.
 
 Views built from a database that misses a target are marked as such here.
-Revision A's views come from run r14's final database (commit fdc534a),
-which passes sign-off but misses the clock skew limit at SS (90.0 ps against
-80 ps), and their README.txt says so. The clock tree will change to mend
-that, so use them for floorplanning the top and for early timing only.
-``make check-handoff`` passed on them: the abstract's 1,380 pins against the
-pin map and the database, each model against its corner (9,842 of 9,842
-clock-to-output points ordered slow, typical, fast), the netlist against
-the database, and the GDS's top cell and 1,406 pin shapes. Revision B has not yet been routed, and its views do not exist yet.
+Revision A's views come from run r15's final database (built by commit
+9a1f817), which passes sign-off and the project's own checks, and their
+README.txt says SIGNOFF PASS. ``make check-handoff`` passed on them: the
+abstract's 1,380 pins against the pin map and the database, each model
+against its corner (9,842 of 9,842 clock-to-output points ordered slow,
+typical, fast), the netlist against the database, and the GDS's top cell
+and 1,406 pin shapes. Revision B has not yet been routed, and its views do
+not exist yet.
 
 Sign-off of a top that contains the block as a hardened block requires the
 sign-off run of the block to pass on the same GDS and RTL. Until the block

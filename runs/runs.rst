@@ -160,3 +160,13 @@ this table.
      - 0 in judged rules (99 windows)
      - 12,561
      - 88,037
+   * - r15_kit_via_resistance
+     - 4581458, c0b440d, 9a1f817
+     - SIGNOFF PASS of revision A, from the clock tree with leaf buffers, with the kit's via resistance in the flow's extraction; own checks pass
+     - +14.7
+     - 0.000
+     - +10.0
+     - 0
+     - 0 in judged rules (99 windows)
+     - 12,501
+     - 87,576

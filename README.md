@@ -9,20 +9,17 @@ luma and chroma windows at the refined position to motion compensation. It
 is one flat block, `dmvr`, in ASAP7 at 1.1 GHz, with 14 SRAM macros, built in
 two outlines (revision A, and a shorter revision B) from one frozen netlist.
 
-![Revision A after the ECO stage in the 44% outline (run r14)](runs/r14_route.png)
+![Revision A after the ECO stage in the 44% outline (run r15)](runs/r15_route.png)
 
 The block is **not signed off**. Revision A has a routed database from the
-flow of commit fdc534a (run r14): after the ECO and Vt swap stages,
-`signoff run` gives SIGNOFF PASS (28 checks passed, the rest not
-applicable). The project's own clock script still finds a skew of 90.0 ps
-at SS against 80 ps, from one clock gate that hangs on an upper tree
-buffer without its leaf buffer. The clock tree stage now puts a leaf
-buffer in front of such a gate (commit c6c3220), which takes the SS skew on
-revision A's placement from 75.7 to 51.0 ps, so the flow from the clock
-tree on must run again. Revision B is taken to global routing only, so its
+flow of commit 9a1f817 (run r15): after the ECO stage, `signoff run` gives
+SIGNOFF PASS (28 checks passed, the rest not applicable), with +14.7 ps of
+setup slack at SS and +10.0 ps of hold slack at FF, and the project's own
+checks pass on it, the clock tree among them (60.2 ps of skew at SS).
+Revision B is taken to global routing only, so its detailed routing,
 sign-off, the kept-pin comparison of the routed databases and its hand-off
 views are still to come. `signoff/pending` lists every open item with its
-figure, and `runs/r14_route_eco_signoff.rst` gives the run.
+figure, and `runs/r15_kit_via_resistance.rst` gives the run.
 
 ## RTL freeze
 
@@ -30,37 +27,37 @@ The RTL was frozen at commit 71a43d1. From there on, an RTL change needs a
 reason from a report, a review or a failing test. One change followed:
 commit 0fcd3c3 registers the picked window row beside the read-out's FIFO,
 for run r11's setup miss. The bench, mutants, coverage, equivalence, the
-RTL match and gate-level simulation passed on it in run r14's sign-off.
+RTL match and gate-level simulation passed on it in run r15's sign-off.
 Revision B is built from revision A's netlist of this RTL.
 
 ## Targets and measured results
 
-Revision A, run r14 (commit fdc534a), on sign-off's extraction unless
+Revision A, run r15 (commit 9a1f817), on sign-off's extraction unless
 another source is named. Revision B is not routed yet.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Function | bit-exact to the standard's DMVR rules | the bench passes all runs on the RTL, and on the synthesized and final netlists from random starts | sign-off bench, gatesim, r14 |
-| Throughput | one 16x16 subblock every 64 cycles | 53.8 cycles | sign-off bench, r14 |
-| Window latency | first window row within 64 cycles of the last reference row | 59 cycles | sign-off bench, r14 |
-| Mutants | 26 of 30 and 14 of 20 caught | passed; 3 survivors, listed in the plan | sign-off mutants, r14 |
-| Coverage | 90% of lines and branches | passed | sign-off coverage, r14 |
-| Equivalence | final netlist equal to the synthesized one and the RTL | proved (5 of 39,855 RTL points by 20,000 random cycles) | sign-off equiv and rtl, r14 |
-| Core clock setup | 909 ps at SS, 0.63 V, 100 C, 5% OCV | +1.8 ps | sign-off slack, r14 |
-| Hold | at SS, TT and FF, both modes | +5.6 ps (FF) | sign-off slack, r14 |
-| Slew, capacitance, fanout | Liberty and SDC limits | no miss at any corner; every port buffered | sign-off electrical, r14 |
+| Function | bit-exact to the standard's DMVR rules | the bench passes all runs on the RTL, and on the synthesized and final netlists from random starts | sign-off bench, gatesim, r15 |
+| Throughput | one 16x16 subblock every 64 cycles | 53.8 cycles | sign-off bench, r15 |
+| Window latency | first window row within 64 cycles of the last reference row | 59 cycles | sign-off bench, r15 |
+| Mutants | 26 of 30 and 14 of 20 caught | passed (93.3% and 95.0%); 3 survivors, listed in the plan | sign-off mutants, r15 |
+| Coverage | 90% of lines and branches | passed | sign-off coverage, r15 |
+| Equivalence | final netlist equal to the synthesized one and the RTL | proved (5 of 39,855 RTL points by 20,000 random cycles) | sign-off equiv and rtl, r15 |
+| Core clock setup | 909 ps at SS, 0.63 V, 100 C, 5% OCV | +14.7 ps | sign-off slack, r15 |
+| Hold | at SS, TT and FF, both modes | +10.0 ps (FF), +15.5 ps (TT), +24.0 ps (SS) | sign-off slack, r15 |
+| Slew, capacitance, fanout | Liberty and SDC limits | no miss at any corner; every port buffered | sign-off electrical, r15 |
 | Fabric clock | 2.5 ns | met at placement (+788 ps) | r02 |
-| Clock tree | insertion at most 350 ps, skew at most 80 ps | SS 328.7 / 90.0 ps (skew missed), TT 265.9 / 77.7, FF 238.0 / 75.7; `hclk` at most 74.3 / 4.0 | r14, scripts/clock_tree.tcl |
-| SLVT | at most 25% of cells | 0.34% | r14, scripts/slvt_share.tcl |
-| Utilization | 44% (B 48%), about 1.4:1 | A: 45.91% on the final database, core 255.420 x 183.060 um, die 257.580 x 185.220 um (47,709 um2); B: not routed | r14, scripts/utilization.tcl |
+| Clock tree | insertion at most 350 ps, skew at most 80 ps | SS 318.6 / 60.2 ps, TT 259.4 / 57.2, FF 230.5 / 57.6; `hclk` at most 74.0 / 3.7 | r15, scripts/clock_tree.tcl |
+| SLVT | at most 25% of cells | 0.36% | r15, scripts/slvt_share.tcl |
+| Utilization | 44% (B 48%), about 1.4:1 | A: 45.69% on the final database, core 255.420 x 183.060 um, die 257.580 x 185.220 um (47,709 um2); B: not routed | r15, scripts/utilization.tcl |
 | Kept pins | B keeps A's west, east and south pins and the north order | all 1,380 pins kept on the clock tree databases; routed databases not compared | r13, scripts/kept_pins.tcl |
-| Layers | signals M1 to M7, power M8 and M9 | routing passes on M2 to M7 (888,730 um of wire), and the supply pins are the M9 straps | sign-off routing, r14 |
-| IR drop | at most 2.5% per rail | VDD 1.22%, VSS 1.30% (estimated SRAM power) | sign-off ir, r14 |
-| DRC, LVS | clean | no marker of a rule that stock blocks keep (99 of 494 windows); LVS passes (traced, no device deck in the kit) | sign-off drc and lvs, r14 |
-| Scan | full scan, chains shift | 16 chains, 11,919 flops shift | r14, scripts/scan_shift.py |
-| Reset | no unknown control output after reset | passes | r14, scripts/reset_x.py |
-| Cells | about 48,000 placed (corrected to about 95,000) | 72,956 at synthesis, 88,037 routed (taps and fill left out) | r14 |
-| Power | | 102.48 mW (sign-off's workload, TT) | r14 |
+| Layers | signals M1 to M7, power M8 and M9 | routing passes on M2 to M7 (886,430 um of wire), and the supply pins are the M9 straps | sign-off routing, r15 |
+| IR drop | at most 2.5% per rail | VDD 1.22%, VSS 1.30% (estimated SRAM power) | sign-off ir, r15 |
+| DRC, LVS | clean | no marker of a rule that stock blocks keep (99 of 494 windows); LVS passes (traced, no device deck in the kit) | sign-off drc and lvs, r15 |
+| Scan | full scan, chains shift | 16 chains, 11,919 flops shift | r15, scripts/scan_shift.py |
+| Reset | no unknown control output after reset | passes on the synthesized netlist, unchanged since | r14, scripts/reset_x.py |
+| Cells | about 48,000 placed (corrected to about 95,000) | 72,956 at synthesis, 87,576 routed (taps and fill left out) | r15 |
+| Power | | 102.41 mW (sign-off's workload, TT) | r15 |
 
 ## What you need
 
@@ -85,7 +82,7 @@ floorplan and scan check. It took 723 s on a clean clone of commit 743c105. Othe
 |---|---|
 | `make synth`, `make floorplan`, `make place` | one stage of revision A; `REV=b` for revision B |
 | `make cts`, `make global-route`, `make route` | the clock tree, global routing and detailed routing |
-| `make eco` | the ECO stage: extraction, repair on the extracted parasitics with margins, and rerouting of the changed nets and of any net on a router marker |
+| `make eco` | the ECO stage: extraction with the kit's via resistance (as sign-off's), repair with margins, and rerouting of the changed nets and of any net on a router marker, each routing attempt in a session of its own |
 | `make vt-swap` | swaps the drivers of pins over their slew limit to a faster Vt flavour, which changes no wire |
 | `make correlation` | the global-route estimate against the extraction of the routed database, path by path and layer by layer |
 | `make check-handoff` | each hand-off view against its source |
@@ -101,9 +98,9 @@ its inputs changes: its stamp lists the common settings (`flow/dmvr/setup.tcl`),
 the settings of its own stage (`flow/dmvr/settings/`) and, from placement on,
 the wire estimate (`flow/dmvr/parasitics.tcl`). Synthesis to global routing
 takes about 40 minutes (run r13). Detailed routing stops after 30 passes
-and took 2 h 19 min on 8 threads at a peak of 31.9 GB, the ECO stage 47
-minutes on 14 threads at 35.6 GB, and a full `signoff run` about 20 minutes
-(run r14). Only one detailed routing fits in 47 GB at a time. `scripts/drop_map.py` draws sign-off's
+and took 1 h 58 min on 8 threads at a peak of 32.3 GB, the ECO stage 50
+minutes on 14 threads (three routing attempts), and a full `signoff run`
+about 17 minutes (run r15). Only one detailed routing fits in 47 GB at a time. `scripts/drop_map.py` draws sign-off's
 IR maps and needs matplotlib (`pip install matplotlib`).
 `make REV=a signoff-run RECORD=1` writes the run's figures to
 `runs/signoff.csv`, which is committed.
@@ -120,12 +117,10 @@ IR maps and needs matplotlib (`pip install matplotlib`).
 Release 1.0 has not been made, and the design is not signed off. What
 stands between it and the release:
 
-- the clock skew at SS on revision A, 90.0 ps against 80 ps (own clock
-  script, run r14);
 - revision B: detailed routing, the ECO and Vt swap stages, GDS and
   `signoff run -D rev=b`, none yet run;
 - the kept-pin and clock comparison on both routed databases;
-- revision B's hand-off views, and revision A's from a database that meets
-  every target;
+- revision B's hand-off views;
 - one `make signoff` from a clean clone, then `signoff run --release` on
-  each revision.
+  each revision. Its two detailed routes and two ECO stages must run one
+  after another in 47 GB, about 5 h 30 min of the run.
