@@ -233,9 +233,14 @@ Scan shift                     16 chains, 11,919 flops                     pass
 =============================  ==========================================  ======
 
 (``func`` and ``shift`` give the same tree figures, on the final stage's
-SPEF, which is now sign-off's extraction.) The four-state reset check runs
-on the synthesized netlist, which has not changed since run r14, and was
-not run again.
+SPEF, which is now sign-off's extraction.) The four-state reset check,
+which runs on the synthesized netlist, passed again: every control output
+is 0 or 1 for 300 ``clk`` cycles after both resets.
+
+``make REV=a handoff`` and ``make REV=a check-handoff`` on this database
+passed: abstract pins against the pin map and the database, 9,842 of
+9,842 clock-to-output points ordered slow, typical, fast, the netlist, and
+the GDS's 1,406 pin shapes.
 
 What was not run
 ----------------

@@ -55,7 +55,7 @@ another source is named. Revision B is not routed yet.
 | IR drop | at most 2.5% per rail | VDD 1.22%, VSS 1.30% (estimated SRAM power) | sign-off ir, r15 |
 | DRC, LVS | clean | no marker of a rule that stock blocks keep (99 of 494 windows); LVS passes (traced, no device deck in the kit) | sign-off drc and lvs, r15 |
 | Scan | full scan, chains shift | 16 chains, 11,919 flops shift | r15, scripts/scan_shift.py |
-| Reset | no unknown control output after reset | passes on the synthesized netlist, unchanged since | r14, scripts/reset_x.py |
+| Reset | no unknown control output after reset | passes | r15, scripts/reset_x.py |
 | Cells | about 48,000 placed (corrected to about 95,000) | 72,956 at synthesis, 87,576 routed (taps and fill left out) | r15 |
 | Power | | 102.41 mW (sign-off's workload, TT) | r15 |
 
