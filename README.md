@@ -76,7 +76,7 @@ The test command, which CI runs, is:
 It runs the model's checks, `signoff run signoff/dmvr.toml --only
 lock,design,bench,mutants,coverage`, the flow through global placement of
 revision A, `signoff run --early` on the placed database, and the
-floorplan and scan check. It took 723 s on a clean clone of commit 743c105. Other targets:
+floorplan and scan check. It took 507 s on a clean clone of commit 349f34b. Other targets:
 
 | Target | What it does |
 |---|---|
