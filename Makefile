@@ -31,10 +31,12 @@ all: place
 
 # Hash a stage's inputs, tool versions and settings into its stamp, which is
 # rewritten only when that hash changes, so that dates alone decide nothing.
+# The temporary file carries the shell's process id, since two revisions'
+# builds may check revision A's early stamps at the same time.
 define stamp
 	@mkdir -p $(@D)
-	@{ echo "$(TOOL_VERSIONS) $(2)"; sha256sum $(1); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "[make] $(notdir $@): inputs changed"; fi
+	@{ echo "$(TOOL_VERSIONS) $(2)"; sha256sum $(1); } | sha256sum > $@.$$$$.new; \
+	  if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; echo "[make] $(notdir $@): inputs changed"; fi
 endef
 
 # Run a stage with its log in logs/ beside the target, its progress lines
@@ -367,10 +369,21 @@ signoff-scripts:
 # ----------------------------------------------------------------------------
 # Sign-off: every revision from the committed files to GDS, the command on
 # each, then the own checks. Only SIGNOFF PASS and passing checks pass.
+# Revision B's stages before detailed routing run beside revision A's;
+# the detailed routings and ECO stages run one at a time, since only one
+# fits in memory.
 
 .PHONY: signoff signoff-run
 signoff:
 	status=0; \
+	$(MAKE) --no-print-directory REV=a global-place || status=1; \
+	if [ $$status -eq 0 ]; then \
+	  mkdir -p build/signoff; \
+	  echo "[make] revision B to global routing beside revision A, log build/signoff/pre_route_b.log"; \
+	  $(MAKE) --no-print-directory REV=b global-route > build/signoff/pre_route_b.log 2>&1 & pid=$$!; \
+	  $(MAKE) --no-print-directory REV=a global-route || status=1; \
+	  wait $$pid || { status=1; tail -20 build/signoff/pre_route_b.log; }; \
+	fi; \
 	for rev in a b; do \
 	  $(MAKE) --no-print-directory REV=$$rev final || status=1; \
 	  $(MAKE) --no-print-directory REV=$$rev signoff-run || status=1; \

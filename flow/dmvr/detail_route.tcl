@@ -6,6 +6,11 @@ set out $::env(STAGE_DIR)
 set reports $out/reports
 file mkdir $reports
 
+# Use 14 threads. Only one detailed routing fits in the machine's 47 GB
+# (32.3 GB at 8 threads in run r15), so the stage runs alone and takes the
+# cores that the rest of the flow leaves idle then.
+set thread_count 14
+
 flow_load $out/5_1_global_route.odb
 set ::clock_tree_built 1
 flow_read_sdc
