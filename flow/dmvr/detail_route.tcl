@@ -6,10 +6,9 @@ set out $::env(STAGE_DIR)
 set reports $out/reports
 file mkdir $reports
 
-# Use 14 threads. Only one detailed routing fits in the machine's 47 GB
-# (32.3 GB at 8 threads in run r15), so the stage runs alone and takes the
-# cores that the rest of the flow leaves idle then.
-set thread_count 14
+# Route at the 8 threads of setup.tcl. At 14 threads the first two passes
+# took 24.4 and about 23 minutes against 20 and 20 at 8 (run r16), at 34 GB
+# instead of 32.
 
 flow_load $out/5_1_global_route.odb
 set ::clock_tree_built 1
