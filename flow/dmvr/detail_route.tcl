@@ -6,9 +6,9 @@ set out $::env(STAGE_DIR)
 set reports $out/reports
 file mkdir $reports
 
-# Route at the 8 threads of setup.tcl. At 14 threads the first two passes
-# took 24.4 and about 23 minutes against 20 and 20 at 8 (run r16), at 34 GB
-# instead of 32.
+# Use 14 threads, since only one detailed routing fits in memory and the
+# stage runs alone
+set thread_count 14
 
 flow_load $out/5_1_global_route.odb
 set ::clock_tree_built 1
