@@ -11,8 +11,8 @@ ports.
 Each figure below names the run that produced it. Run r15 is revision A
 routed in detail, repaired by the ECO stage and extracted with sign-off's
 via resistance, run r14 the database before it, run r11 an earlier routed
-database of revision A, and runs r10 and r13 revision B taken to global
-routing only. The block is not signed off. On run r15's database revision
+database of revision A, and runs r10, r13 and r16 revision B taken to
+global routing only. The block is not signed off. On run r15's database revision
 A passes sign-off and the project's own checks, but revision B has not been
 routed in detail, so the figures that need its routed database are shown
 as not yet measured.
@@ -196,7 +196,8 @@ lists the latest and earliest arrival, from the clock pin, at any register
 or macro clock pin, and the skew between the two. The mean arrival at the
 registers is the reference for the port budgets. Revision A's figures are
 on the extracted parasitics. Revision B's are on the placement parasitics
-after its clock tree, and they are only an estimate of the routed tree.
+after its clock tree (run r16, the current flow), and they are only an
+estimate of the routed tree.
 
 ==========  ======  ========  ========  ========  ==========  ========  ==========
 Revision    Corner  clk       clk       clk       clk mean    hclk      hclk mean
@@ -212,11 +213,11 @@ A, r15      FF      230.5     172.9     57.6      not         44.6      not
 A, r11      SS      331.7     244.5     87.2      275.0       71.6      65.2
 A, r11      TT      265.9     197.5     68.5      217.6       52.9      48.2
 A, r11      FF      232.0     173.8     58.2      187.8       43.3      39.5
-B, r10      SS      315.0     241.2     73.8      not yet     76.7      not yet
+B, r16      SS      334.1     278.1     56.0      not yet     80.1      not yet
                                                   measured              measured
-B, r10      TT      247.8     190.0     57.8      not yet     56.3      not yet
+B, r16      TT      271.6     217.2     54.4      not yet     59.1      not yet
                                                   measured              measured
-B, r10      FF      213.7     163.4     50.3      not yet     45.6      not yet
+B, r16      FF      239.5     185.3     54.1      not yet     48.3      not yet
                                                   measured              measured
 B, routed   all     not yet   not yet   not yet   not yet     not yet   not yet
                     measured  measured  measured  measured    measured  measured
@@ -320,20 +321,21 @@ Resets (Core reset, Fabric reset, Both resets).
 Scan
 ----
 
-The block has 16 scan chains, with 11,453 flops in all. All flops are scan
+The block has 16 scan chains, with 11,919 flops in all. All flops are scan
 flops except the three of the core reset synchronizer. Shift both clocks at
 10 ns with ``scan_en`` and ``scan_mode`` at 1. ``scan_mode`` bypasses the
 core reset synchronizer, so ``rst_n`` drives the core domain directly. Each
 flop drives the next flop's SI from its QN output, so each position inverts
 the shifted bit. Both revisions are built from the same scan netlist. Chain
 n runs from ``scan_in[n]`` to ``scan_out[n]``. The lengths below are those
-of run r11, and run r10 has the same chains.
+of run r16's scan netlist, which both revisions share. Run r15's chains
+hold the same 11,919 flops.
 
 ==============================  ========  =====
 Chains                          Clock     Flops
 ==============================  ========  =====
-0, 1, 2, 4, 5, 7, 8, 11 to 14   ``clk``   760
-3, 6, 9, 10                     ``clk``   759
+0, 1, 3 to 7, 9 to 12, 14       ``clk``   791
+2, 8, 13                        ``clk``   790
 15                              ``hclk``  57
 ==============================  ========  =====
 

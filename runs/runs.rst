@@ -170,3 +170,13 @@ this table.
      - 0 in judged rules (99 windows)
      - 12,501
      - 87,576
+   * - r16_revision_b_route
+     - 04e8523, 81c3854
+     - detailed route of revision B, unfinished (figures of revision B at global route)
+     - -3.2
+     - -0.017
+     - +10.0
+     - 0
+     - 53,726 router violations after the first pass
+     - 12,504
+     - 90,670

@@ -16,10 +16,13 @@ flow of commit 9a1f817 (run r15): after the ECO stage, `signoff run` gives
 SIGNOFF PASS (28 checks passed, the rest not applicable), with +14.7 ps of
 setup slack at SS and +10.0 ps of hold slack at FF, and the project's own
 checks pass on it, the clock tree among them (60.2 ps of skew at SS).
-Revision B is taken to global routing only, so its detailed routing,
+Revision B reaches global routing with no overflow and -3.2 ps of setup
+slack on the estimate (run r16), and keeps every pin of revision A there.
+Its detailed routing was started in run r16 but did not finish, so its
 sign-off, the kept-pin comparison of the routed databases and its hand-off
 views are still to come. `signoff/pending` lists every open item with its
-figure, and `runs/r15_kit_via_resistance.rst` gives the run.
+figure, and `runs/r15_kit_via_resistance.rst` and
+`runs/r16_revision_b_route.rst` give the runs.
 
 ## RTL freeze
 
@@ -33,7 +36,8 @@ Revision B is built from revision A's netlist of this RTL.
 ## Targets and measured results
 
 Revision A, run r15 (commit 9a1f817), on sign-off's extraction unless
-another source is named. Revision B is not routed yet.
+another source is named. Revision B is not routed yet, and its figures are
+from its global-route database (run r16).
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
@@ -47,10 +51,10 @@ another source is named. Revision B is not routed yet.
 | Hold | at SS, TT and FF, both modes | +10.0 ps (FF), +15.5 ps (TT), +24.0 ps (SS) | sign-off slack, r15 |
 | Slew, capacitance, fanout | Liberty and SDC limits | no miss at any corner; every port buffered | sign-off electrical, r15 |
 | Fabric clock | 2.5 ns | met at placement (+788 ps) | r02 |
-| Clock tree | insertion at most 350 ps, skew at most 80 ps | SS 318.6 / 60.2 ps, TT 259.4 / 57.2, FF 230.5 / 57.6; `hclk` at most 74.0 / 3.7 | r15, scripts/clock_tree.tcl |
+| Clock tree | insertion at most 350 ps, skew at most 80 ps | SS 318.6 / 60.2 ps, TT 259.4 / 57.2, FF 230.5 / 57.6; `hclk` at most 74.0 / 3.7; B on placement parasitics: SS 334.1 / 56.0, TT 271.6 / 54.4, FF 239.5 / 54.1 | r15 and r16, scripts/clock_tree.tcl |
 | SLVT | at most 25% of cells | 0.36% | r15, scripts/slvt_share.tcl |
-| Utilization | 44% (B 48%), about 1.4:1 | A: 45.69% on the final database, core 255.420 x 183.060 um, die 257.580 x 185.220 um (47,709 um2); B: not routed | r15, scripts/utilization.tcl |
-| Kept pins | B keeps A's west, east and south pins and the north order | all 1,380 pins kept on the clock tree databases; routed databases not compared | r13, scripts/kept_pins.tcl |
+| Utilization | 44% (B 48%), about 1.4:1 | A: 45.69% on the final database, core 255.420 x 183.060 um, die 257.580 x 185.220 um (47,709 um2); B: core 255.420 x 173.880 um, die 257.580 x 176.040 um (45,344 um2), not routed | r15 and r16, scripts/utilization.tcl |
+| Kept pins | B keeps A's west, east and south pins and the north order | all 1,380 pins kept on the clock tree databases; routed databases not compared | r16, scripts/kept_pins.tcl |
 | Layers | signals M1 to M7, power M8 and M9 | routing passes on M2 to M7 (886,430 um of wire), and the supply pins are the M9 straps | sign-off routing, r15 |
 | IR drop | at most 2.5% per rail | VDD 1.22%, VSS 1.30% (estimated SRAM power) | sign-off ir, r15 |
 | DRC, LVS | clean | no marker of a rule that stock blocks keep (99 of 494 windows); LVS passes (traced, no device deck in the kit) | sign-off drc and lvs, r15 |
@@ -88,7 +92,7 @@ floorplan and scan check. It took 507 s on a clean clone of commit 349f34b. Othe
 | `make check-handoff` | each hand-off view against its source |
 | `make final` | the final database, DEF, netlist, SPEF and GDS |
 | `make handoff` | GDS, abstract LEF, a Liberty timing model per corner (each in its own session), netlist, SPEF per corner, both SDC files, the pin map and a README line that gives the database's sign-off state, in `build/handoff/` |
-| `make signoff` | both revisions to GDS, `signoff run` on each, then the own checks; passes only on `SIGNOFF PASS` and passing checks |
+| `make signoff` | both revisions to GDS (revision B's stages up to global routing beside revision A's), `signoff run` on each, then the own checks; passes only on `SIGNOFF PASS` and passing checks |
 | `make signoff-scripts` | the own checks (scan shift, four-state reset, utilization, SLVT, clock tree, kept pins) on `CHECK_STAGE`, `6_final` by default |
 | `make bench`, `make mutants`, `make early` | one sign-off step each |
 | `make model-cases` | checks the model's hand-worked cases and that the committed vector sets are what it generates |
@@ -97,10 +101,14 @@ Build results go to `build/`. Each stage is redone only when the content of
 its inputs changes: its stamp lists the common settings (`flow/dmvr/setup.tcl`),
 the settings of its own stage (`flow/dmvr/settings/`) and, from placement on,
 the wire estimate (`flow/dmvr/parasitics.tcl`). Synthesis to global routing
-takes about 40 minutes (run r13). Detailed routing stops after 30 passes
-and took 1 h 58 min on 8 threads at a peak of 32.3 GB, the ECO stage 50
-minutes on 14 threads (three routing attempts), and a full `signoff run`
-about 17 minutes (run r15). Only one detailed routing fits in 47 GB at a time. `scripts/drop_map.py` draws sign-off's
+takes 78 minutes for revision A with revision B built beside it, and
+revision B's stages end 27 minutes later (run r16). Detailed routing stops
+after 30 passes and took 1 h 58 min on 8 threads at a peak of 32.3 GB, the
+ECO stage 50 minutes on 14 threads (three routing attempts), and a full
+`signoff run` about 17 minutes (run r15). Only one detailed routing fits in
+47 GB at a time. Run r16 was made on a machine about half as fast per core
+(synthesis 252 s against 130 s), on which revision B's first routing pass
+took 48.7 minutes at 8 threads. `scripts/drop_map.py` draws sign-off's
 IR maps and needs matplotlib (`pip install matplotlib`).
 `make REV=a signoff-run RECORD=1` writes the run's figures to
 `runs/signoff.csv`, which is committed.
@@ -117,10 +125,17 @@ IR maps and needs matplotlib (`pip install matplotlib`).
 Release 1.0 has not been made, and the design is not signed off. What
 stands between it and the release:
 
-- revision B: detailed routing, the ECO and Vt swap stages, GDS and
-  `signoff run -D rev=b`, none yet run;
-- the kept-pin and clock comparison on both routed databases;
+- revision B: detailed routing (its first pass took 28.3 minutes at 14
+  threads in run r16, with 53,726 violations left), the ECO and Vt swap
+  stages, GDS and `signoff run -D rev=b`;
+- the kept-pin and clock comparison on both final databases;
 - revision B's hand-off views;
 - one `make signoff` from a clean clone, then `signoff run --release` on
-  each revision. Its two detailed routes and two ECO stages must run one
-  after another in 47 GB, about 5 h 30 min of the run.
+  each revision. On run r16's machine both revisions' stages up to global
+  routing took 105 minutes side by side, and each revision's detailed
+  routing and ECO stage must then run alone, one after another. Revision
+  A's took 2 h 48 min on a machine about twice as fast per core (run r15).
+  At 14 threads on run r16's machine, the first routing pass took 24.4
+  minutes for revision A and 28.3 for revision B. Scaled from these
+  and from run r15's other stage times, the whole run would take more than
+  10 hours there, longer than a working session of 8 hours.
