@@ -108,3 +108,40 @@ The script was then given a copy of revision B's database in which
 The copy was written by a few lines of ``openroad`` that destroy the pin's
 box and create it again one pitch to the east. They are not kept in the
 repository.
+
+Revision B's detailed routing at 14 threads
+-------------------------------------------
+
+Violations after each pass, against run r15's revision A (8 threads, on the
+faster machine):
+
+=====  ==============  ==================  ==============
+Pass   Revision B      Elapsed, B (min)    Revision A, r15
+=====  ==============  ==================  ==============
+0      53,726          28.3                48,756
+1      15,481          25.1                13,254
+2      13,923          16.3                11,385
+3      3,598           13.2                2,707
+4      1,945           8.1                 1,284
+5      1,363           5.7                 600
+6      1,123           4.5                 not recorded
+7      960             4.7                 not recorded
+=====  ==============  ==================  ==============
+
+Revision B converges more slowly than revision A: it has 960 violations
+after pass 7, where revision A had 600 after pass 5. At global routing it
+uses more of M2 and M4 (39.1% and 34.2% against 36.3% and 30.7%). The
+routing was stopped 20% into pass 8, 1 h 55 min after it started, at a
+peak of 33.4 GB, since it could not end in the time left. How many markers
+remain after pass 29 is not known.
+
+What was not run
+----------------
+
+- Revision B's detailed routing at 14 threads to its end. It was stopped
+  in pass 8, so revision B's ECO, Vt swap and final stages, GDS,
+  ``signoff run -D rev=b``, its own checks and hand-off views were not run.
+- Revision A's detailed routing, ECO and later stages on this machine.
+  Revision A's signed-off figures are those of run r15.
+- The kept-pin comparison on routed databases, and ``make signoff`` as a
+  whole.

@@ -17,7 +17,8 @@ SIGNOFF PASS (28 checks passed, the rest not applicable), with +14.7 ps of
 setup slack at SS and +10.0 ps of hold slack at FF, and the project's own
 checks pass on it, the clock tree among them (60.2 ps of skew at SS).
 Revision B reaches global routing with no overflow and -3.2 ps of setup
-slack on the estimate (run r16), and keeps every pin of revision A there.
+slack on the estimate (run r16), and its clock tree database keeps every
+pin of revision A.
 Its detailed routing was started in run r16 but did not finish, so its
 sign-off, the kept-pin comparison of the routed databases and its hand-off
 views are still to come. `signoff/pending` lists every open item with its
@@ -108,7 +109,8 @@ ECO stage 50 minutes on 14 threads (three routing attempts), and a full
 `signoff run` about 17 minutes (run r15). Only one detailed routing fits in
 47 GB at a time. Run r16 was made on a machine about half as fast per core
 (synthesis 252 s against 130 s), on which revision B's first routing pass
-took 48.7 minutes at 8 threads. `scripts/drop_map.py` draws sign-off's
+took 48.7 minutes at 8 threads and 28.3 at 14, so the flow now routes at
+14 threads (peak 33.4 GB). `scripts/drop_map.py` draws sign-off's
 IR maps and needs matplotlib (`pip install matplotlib`).
 `make REV=a signoff-run RECORD=1` writes the run's figures to
 `runs/signoff.csv`, which is committed.
@@ -125,9 +127,11 @@ IR maps and needs matplotlib (`pip install matplotlib`).
 Release 1.0 has not been made, and the design is not signed off. What
 stands between it and the release:
 
-- revision B: detailed routing (its first pass took 28.3 minutes at 14
-  threads in run r16, with 53,726 violations left), the ECO and Vt swap
-  stages, GDS and `signoff run -D rev=b`;
+- revision A: detailed routing, the ECO stage and sign-off again, since
+  the flow now routes at 14 threads and run r15's database was routed at 8;
+- revision B: detailed routing (run r16 stopped it in pass 8 of 30 with
+  960 violations after pass 7, 1 h 55 min in at 14 threads), the ECO and
+  Vt swap stages, GDS and `signoff run -D rev=b`;
 - the kept-pin and clock comparison on both final databases;
 - revision B's hand-off views;
 - one `make signoff` from a clean clone, then `signoff run --release` on
@@ -138,4 +142,4 @@ stands between it and the release:
   At 14 threads on run r16's machine, the first routing pass took 24.4
   minutes for revision A and 28.3 for revision B. Scaled from these
   and from run r15's other stage times, the whole run would take more than
-  10 hours there, longer than a working session of 8 hours.
+  10 hours there.
