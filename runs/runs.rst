@@ -180,3 +180,13 @@ this table.
      - 53,726 router violations after the first pass
      - 12,504
      - 90,670
+   * - r17_revision_b_routed
+     - a17b81c (flow of 81c3854)
+     - detailed route of revision B (8 markers); ECO stage stopped in its fourth routing attempt
+     - -24.0 (routed, before the ECO)
+     - -0.098
+     - -1.3 (FF, routed, before the ECO)
+     - 0
+     - 8 router markers after detailed routing
+     - 12,504
+     - 90,670
