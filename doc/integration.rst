@@ -11,11 +11,12 @@ ports.
 Each figure below names the run that produced it. Run r15 is revision A
 routed in detail, repaired by the ECO stage and extracted with sign-off's
 via resistance, run r14 the database before it, run r11 an earlier routed
-database of revision A, and runs r10, r13 and r16 revision B taken to
-global routing only. The block is not signed off. On run r15's database revision
-A passes sign-off and the project's own checks, but revision B has not been
-routed in detail, so the figures that need its routed database are shown
-as not yet measured.
+database of revision A, runs r10, r13 and r16 revision B taken to global
+routing, and run r17 revision B routed in detail. The block is not signed
+off. On run r15's database revision A passes sign-off and the project's own
+checks, but revision B has no final database yet (its ECO stage did not
+finish in run r17), so the figures that need it are shown as not yet
+measured.
 
 Outlines
 --------
@@ -174,7 +175,7 @@ Current, M7 straps at 14.4 um   r11's placement   1.22%            1.33%        
                                                   (8.54 mV)        (9.30 mV)
 Current, revision A routed      r15, routed       1.22%            1.30%            r15 result
                                                   (8.53 mV)        (9.11 mV)
-Current, revision B routed      not built yet     not yet          not yet
+Current, revision B routed      no final yet      not yet          not yet
                                                   measured         measured
 ==============================  ================  ===============  ===============  ==========
 
@@ -414,8 +415,8 @@ README.txt says SIGNOFF PASS. ``make check-handoff`` passed on them: the
 abstract's 1,380 pins against the pin map and the database, each model
 against its corner (9,842 of 9,842 clock-to-output points ordered slow,
 typical, fast), the netlist against the database, and the GDS's top cell
-and 1,406 pin shapes. Revision B has not yet been routed, and its views do
-not exist yet.
+and 1,406 pin shapes. Revision B has no final database yet, and its views
+do not exist yet.
 
 Sign-off of a top that contains the block as a hardened block requires the
 sign-off run of the block to pass on the same GDS and RTL. Until the block

@@ -16,14 +16,15 @@ flow of commit 9a1f817 (run r15): after the ECO stage, `signoff run` gives
 SIGNOFF PASS (28 checks passed, the rest not applicable), with +14.7 ps of
 setup slack at SS and +10.0 ps of hold slack at FF, and the project's own
 checks pass on it, the clock tree among them (60.2 ps of skew at SS).
-Revision B reaches global routing with no overflow and -3.2 ps of setup
-slack on the estimate (run r16), and its clock tree database keeps every
-pin of revision A.
-Its detailed routing was started in run r16 but did not finish, so its
-sign-off, the kept-pin comparison of the routed databases and its hand-off
-views are still to come. `signoff/pending` lists every open item with its
-figure, and `runs/r15_kit_via_resistance.rst` and
-`runs/r16_revision_b_route.rst` give the runs.
+Revision B is routed in detail (run r17): 8 router markers at the end of
+its routing, and -24.0 ps of setup slack on the extraction before its ECO
+stage. Its ECO stage did not finish in the run: its fourth routing attempt was
+stopped with 90 markers, nearly all at the south mouth of the middle
+macro channel. Its GDS, sign-off, the kept-pin comparison of the
+final databases and its hand-off views are still to come.
+`signoff/pending` lists every open item with its figure, and
+`runs/r15_kit_via_resistance.rst` and `runs/r17_revision_b_routed.rst`
+give the runs.
 
 ## RTL freeze
 
@@ -37,8 +38,8 @@ Revision B is built from revision A's netlist of this RTL.
 ## Targets and measured results
 
 Revision A, run r15 (commit 9a1f817), on sign-off's extraction unless
-another source is named. Revision B is not routed yet, and its figures are
-from its global-route database (run r16).
+another source is named. Revision B has no final database yet, and its
+figures are from its clock tree and global-route databases (run r16).
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
@@ -81,7 +82,8 @@ The test command, which CI runs, is:
 It runs the model's checks, `signoff run signoff/dmvr.toml --only
 lock,design,bench,mutants,coverage`, the flow through global placement of
 revision A, `signoff run --early` on the placed database, and the
-floorplan and scan check. It took 507 s on a clean clone of commit 349f34b. Other targets:
+floorplan and scan check. It took 1,011 s in the CI run of commit a17b81c,
+on the machine of runs r16 and r17. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -110,7 +112,9 @@ ECO stage 50 minutes on 14 threads (three routing attempts), and a full
 47 GB at a time. Run r16 was made on a machine about half as fast per core
 (synthesis 252 s against 130 s), on which revision B's first routing pass
 took 48.7 minutes at 8 threads and 28.3 at 14, so the flow now routes at
-14 threads (peak 33.4 GB). `scripts/drop_map.py` draws sign-off's
+14 threads. On that machine revision B's detailed routing took 3 h 57 min
+at a peak of 33.5 GB, and its ECO stage spent 30 minutes on three routing
+attempts that stopped on pins without access points (run r17). `scripts/drop_map.py` draws sign-off's
 IR maps and needs matplotlib (`pip install matplotlib`).
 `make REV=a signoff-run RECORD=1` writes the run's figures to
 `runs/signoff.csv`, which is committed.
@@ -129,9 +133,8 @@ stands between it and the release:
 
 - revision A: detailed routing, the ECO stage and sign-off again, since
   the flow now routes at 14 threads and run r15's database was routed at 8;
-- revision B: detailed routing (run r16 stopped it in pass 8 of 30 with
-  960 violations after pass 7, 1 h 55 min in at 14 threads), the ECO and
-  Vt swap stages, GDS and `signoff run -D rev=b`;
+- revision B: the ECO stage (run r17 stopped it in its fourth routing attempt), the Vt
+  swap and final stages, GDS and `signoff run -D rev=b`;
 - the kept-pin and clock comparison on both final databases;
 - revision B's hand-off views;
 - one `make signoff` from a clean clone, then `signoff run --release` on
@@ -140,6 +143,7 @@ stands between it and the release:
   routing and ECO stage must then run alone, one after another. Revision
   A's took 2 h 48 min on a machine about twice as fast per core (run r15).
   At 14 threads on run r16's machine, the first routing pass took 24.4
-  minutes for revision A and 28.3 for revision B. Scaled from these
-  and from run r15's other stage times, the whole run would take more than
+  minutes for revision A and 18.6 for revision B run alone, and revision
+  B's whole detailed routing 3 h 57 min (run r17). Scaled from these and
+  from run r15's other stage times, the whole run would take more than
   10 hours there.
