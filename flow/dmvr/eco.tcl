@@ -263,15 +263,22 @@ for {set attempt 1} {1} {incr attempt} {
     set route_text [read $fh]
     close $fh
   }
-  if {$attempt == 5 || ![regexp {Pin (\S+) does not have access point} $route_text -> pin]} {
+  # Take every pin that the stop names, since one attempt can name several
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_text]
+  if {$attempt == 5 || [llength $pins] == 0} {
     error "ECO routing failed: $message"
   }
-  set iterm [$block findITerm $pin]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    error "ECO routing failed on pin $pin, which is on no net"
+  foreach {line pin} $pins {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "ECO routing failed on pin $pin, which is on no net"
+    }
+    set name [[$iterm getNet] getName]
+    if {$name ni $ripped} {
+      lappend ripped $name
+    }
+    flow_note "no access point on $pin, its net ripped up"
   }
-  lappend ripped [[$iterm getNet] getName]
-  flow_note "no access point on $pin, its net ripped up"
 }
 file delete $unrouted
 set db $out/$to.odb
