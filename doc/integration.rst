@@ -12,11 +12,13 @@ Each figure below names the run that produced it. Run r15 is revision A
 routed in detail, repaired by the ECO stage and extracted with sign-off's
 via resistance, run r14 the database before it, run r11 an earlier routed
 database of revision A, runs r10, r13 and r16 revision B taken to global
-routing, and run r17 revision B routed in detail. The block is not signed
-off. On run r15's database revision A passes sign-off and the project's own
-checks, but revision B has no final database yet (its ECO stage did not
-finish in run r17), so the figures that need it are shown as not yet
-measured.
+routing, run r17 revision B routed in detail, and run r18 revision B
+after its ECO stage, to GDS. The block is not signed off. On run r15's
+database revision A passes sign-off and the project's own checks. On run
+r18's database revision B passes every sign-off group but ``frozen``, which
+needs revision A's routed database of the current flow, and the project's
+own checks that need only revision B. Figures that are still missing are
+shown as not yet measured.
 
 Outlines
 --------
@@ -175,8 +177,8 @@ Current, M7 straps at 14.4 um   r11's placement   1.22%            1.33%        
                                                   (8.54 mV)        (9.30 mV)
 Current, revision A routed      r15, routed       1.22%            1.30%            r15 result
                                                   (8.53 mV)        (9.11 mV)
-Current, revision B routed      no final yet      not yet          not yet
-                                                  measured         measured
+Current, revision B routed      r18, routed       1.31%            1.35%            r18 result
+                                                  (9.18 mV)        (9.48 mV)
 ==============================  ================  ===============  ===============  ==========
 
 On revision A's routed database (run r15, 102.41 mW at TT) the current
@@ -195,10 +197,10 @@ Clocks
 in ``func`` and ``shift``, and both modes give the same figures. The table
 lists the latest and earliest arrival, from the clock pin, at any register
 or macro clock pin, and the skew between the two. The mean arrival at the
-registers is the reference for the port budgets. Revision A's figures are
-on the extracted parasitics. Revision B's are on the placement parasitics
-after its clock tree (run r16, the current flow), and they are only an
-estimate of the routed tree.
+registers is the reference for the port budgets. Revisions A (run r15) and B
+(run r18) are on the extracted parasitics of their final databases. Run
+r16's rows are revision B on the placement parasitics after its clock tree,
+for comparison.
 
 ==========  ======  ========  ========  ========  ==========  ========  ==========
 Revision    Corner  clk       clk       clk       clk mean    hclk      hclk mean
@@ -220,14 +222,19 @@ B, r16      TT      271.6     217.2     54.4      not yet     59.1      not yet
                                                   measured              measured
 B, r16      FF      239.5     185.3     54.1      not yet     48.3      not yet
                                                   measured              measured
-B, routed   all     not yet   not yet   not yet   not yet     not yet   not yet
-                    measured  measured  measured  measured    measured  measured
+B, r18      SS      334.7     259.5     75.2      not         75.8      not
+                                                  measured              measured
+B, r18      TT      267.1     201.3     65.8      not         56.9      not
+                                                  measured              measured
+B, r18      FF      231.5     171.0     60.5      not         47.9      not
+                                                  measured              measured
 ==========  ======  ========  ========  ========  ==========  ========  ==========
 
 All figures are in ps.
 
 The limits are 350 ps for insertion and 80 ps for skew at each corner.
-Revision A meets both limits at every corner in run r15. The mean arrivals
+Revision A meets both limits at every corner in run r15, and revision B
+in run r18, with 4.8 ps of skew margin at SS. The mean arrivals
 were not measured in run r15, and run r11's are given as a guide only.
 
 The port budgets assume that the reference cache and motion compensation
@@ -260,6 +267,24 @@ outputs  SS      +94.6 ps          ``win_mv[18]``, minimum output delay 0 (r11)
 outputs  TT      +62.7 ps          the same (r11)
 outputs  FF      +44.0 ps          the same (r11)
 =======  ======  ================  =============================================
+
+Revision B, run r18, on its final database:
+
+=======  ======  ================  =============================================
+Mode     Corner  Worst hold, r18   Path
+=======  ======  ================  =============================================
+both     SS      +26.5 ps          into the scan input of a list 1 transport register
+both     TT      +16.7 ps          into the scan input of a list 1 mouth register
+both     FF      +4.5 ps           write data of ``u_luma_l1_b2`` (``wd_in[44]``)
+outputs  SS      +94.7 ps          ``win_mv[8]``, minimum output delay 0
+outputs  TT      +64.7 ps          ``win_mv[0]``
+outputs  FF      +45.6 ps          ``win_mv[6]``
+=======  ======  ================  =============================================
+
+Revision B's worst hold slack at FF, +4.5 ps, is inside the block and below
+the 6 ps by which a flat run can read lower. A flat run of a top with
+revision B can therefore show a hold miss of up to about 1.5 ps on that
+path until the block's ECO keeps a larger hold margin.
 
 Port budgets
 ------------
@@ -415,8 +440,8 @@ README.txt says SIGNOFF PASS. ``make check-handoff`` passed on them: the
 abstract's 1,380 pins against the pin map and the database, each model
 against its corner (9,842 of 9,842 clock-to-output points ordered slow,
 typical, fast), the netlist against the database, and the GDS's top cell
-and 1,406 pin shapes. Revision B has no final database yet, and its views
-do not exist yet.
+and 1,406 pin shapes. Revision B's final database exists (run r18), but its views have not been
+built yet.
 
 Sign-off of a top that contains the block as a hardened block requires the
 sign-off run of the block to pass on the same GDS and RTL. Until the block

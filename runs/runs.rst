@@ -190,3 +190,13 @@ this table.
      - 8 router markers after detailed routing
      - 12,504
      - 90,670
+   * - r18_revision_b_eco_signoff
+     - bb6be1a
+     - revision B to GDS after its ECO stage; sign-off of every group but frozen
+     - +11.9
+     - 0
+     - +4.5 (FF)
+     - 0
+     - 0 router markers; sign-off drc: see record
+     - 12,550
+     - 91,019

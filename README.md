@@ -16,14 +16,14 @@ flow of commit 9a1f817 (run r15): after the ECO stage, `signoff run` gives
 SIGNOFF PASS (28 checks passed, the rest not applicable), with +14.7 ps of
 setup slack at SS and +10.0 ps of hold slack at FF, and the project's own
 checks pass on it, the clock tree among them (60.2 ps of skew at SS).
-Revision B is routed in detail (run r17): 8 router markers at the end of
-its routing, and -24.0 ps of setup slack on the extraction before its ECO
-stage. Its ECO stage did not finish in the run: its fourth routing attempt was
-stopped with 90 markers, nearly all at the south mouth of the middle
-macro channel. Its GDS, sign-off, the kept-pin comparison of the
-final databases and its hand-off views are still to come.
+Revision B went to GDS through its ECO stage in run r18, and every sign-off
+group but `frozen` passes on it, with +11.9 ps of setup slack at SS and
++4.5 ps of hold slack at FF. Its `frozen` check, and so one whole
+`signoff run -D rev=b`, needs revision A's routed database of the current
+flow, which has not been through its ECO stage yet. The kept-pin comparison
+of the final databases and revision B's hand-off views are still to come.
 `signoff/pending` lists every open item with its figure, and
-`runs/r15_kit_via_resistance.rst` and `runs/r17_revision_b_routed.rst`
+`runs/r15_kit_via_resistance.rst` and `runs/r18_revision_b_eco_signoff.rst`
 give the runs.
 
 ## RTL freeze
@@ -37,33 +37,35 @@ Revision B is built from revision A's netlist of this RTL.
 
 ## Targets and measured results
 
-Revision A, run r15 (commit 9a1f817), on sign-off's extraction unless
-another source is named. Revision B has no final database yet, and its
-figures are from its clock tree and global-route databases (run r16).
+Revision A is from run r15 (commit 9a1f817) and revision B from run r18
+(commit bb6be1a), on sign-off's extraction unless another source is named.
+Function, throughput, mutants and coverage are properties of the one RTL.
 
-| Target | Requirement | Measured | Run |
-|---|---|---|---|
-| Function | bit-exact to the standard's DMVR rules | the bench passes all runs on the RTL, and on the synthesized and final netlists from random starts | sign-off bench, gatesim, r15 |
-| Throughput | one 16x16 subblock every 64 cycles | 53.8 cycles | sign-off bench, r15 |
-| Window latency | first window row within 64 cycles of the last reference row | 59 cycles | sign-off bench, r15 |
-| Mutants | 26 of 30 and 14 of 20 caught | passed (93.3% and 95.0%); 3 survivors, listed in the plan | sign-off mutants, r15 |
-| Coverage | 90% of lines and branches | passed | sign-off coverage, r15 |
-| Equivalence | final netlist equal to the synthesized one and the RTL | proved (5 of 39,855 RTL points by 20,000 random cycles) | sign-off equiv and rtl, r15 |
-| Core clock setup | 909 ps at SS, 0.63 V, 100 C, 5% OCV | +14.7 ps | sign-off slack, r15 |
-| Hold | at SS, TT and FF, both modes | +10.0 ps (FF), +15.5 ps (TT), +24.0 ps (SS) | sign-off slack, r15 |
-| Slew, capacitance, fanout | Liberty and SDC limits | no miss at any corner; every port buffered | sign-off electrical, r15 |
-| Fabric clock | 2.5 ns | met at placement (+788 ps) | r02 |
-| Clock tree | insertion at most 350 ps, skew at most 80 ps | SS 318.6 / 60.2 ps, TT 259.4 / 57.2, FF 230.5 / 57.6; `hclk` at most 74.0 / 3.7; B on placement parasitics: SS 334.1 / 56.0, TT 271.6 / 54.4, FF 239.5 / 54.1 | r15 and r16, scripts/clock_tree.tcl |
-| SLVT | at most 25% of cells | 0.36% | r15, scripts/slvt_share.tcl |
-| Utilization | 44% (B 48%), about 1.4:1 | A: 45.69% on the final database, core 255.420 x 183.060 um, die 257.580 x 185.220 um (47,709 um2); B: core 255.420 x 173.880 um, die 257.580 x 176.040 um (45,344 um2), not routed | r15 and r16, scripts/utilization.tcl |
-| Kept pins | B keeps A's west, east and south pins and the north order | all 1,380 pins kept on the clock tree databases; routed databases not compared | r16, scripts/kept_pins.tcl |
-| Layers | signals M1 to M7, power M8 and M9 | routing passes on M2 to M7 (886,430 um of wire), and the supply pins are the M9 straps | sign-off routing, r15 |
-| IR drop | at most 2.5% per rail | VDD 1.22%, VSS 1.30% (estimated SRAM power) | sign-off ir, r15 |
-| DRC, LVS | clean | no marker of a rule that stock blocks keep (99 of 494 windows); LVS passes (traced, no device deck in the kit) | sign-off drc and lvs, r15 |
-| Scan | full scan, chains shift | 16 chains, 11,919 flops shift | r15, scripts/scan_shift.py |
-| Reset | no unknown control output after reset | passes | r15, scripts/reset_x.py |
-| Cells | about 48,000 placed (corrected to about 95,000) | 72,956 at synthesis, 87,576 routed (taps and fill left out) | r15 |
-| Power | | 102.41 mW (sign-off's workload, TT) | r15 |
+| Target | Requirement | Revision A (r15) | Revision B (r18) | Source |
+|---|---|---|---|---|
+| Function | bit-exact to the standard's DMVR rules | the bench passes all runs on the RTL, and on the synthesized and final netlists from random starts | the same, on B's final netlist | sign-off bench, gatesim |
+| Throughput | one 16x16 subblock every 64 cycles | 53.8 cycles | same RTL | sign-off bench |
+| Window latency | first window row within 64 cycles of the last reference row | 59 cycles | same RTL | sign-off bench |
+| Mutants | 26 of 30 and 14 of 20 caught | passed (93.3% and 95.0%); 3 survivors, listed in the plan | same RTL | sign-off mutants |
+| Coverage | 90% of lines and branches | passed | passed | sign-off coverage |
+| Equivalence | final netlist equal to the synthesized one and the RTL | proved (5 of 39,855 RTL points by 20,000 random cycles) | the same | sign-off equiv and rtl |
+| Frozen netlist | B keeps A's logic and pin order | n/a | not run: A's routed database of the current flow was not ready | sign-off frozen |
+| Core clock setup | 909 ps at SS, 0.63 V, 100 C, 5% OCV | +14.7 ps | +11.9 ps | sign-off slack |
+| Hold | at SS, TT and FF, both modes | +10.0 ps (FF), +15.5 ps (TT), +24.0 ps (SS) | +4.5 ps (FF), +16.7 ps (TT), +26.5 ps (SS) | sign-off slack |
+| Slew, capacitance, fanout | Liberty and SDC limits | no miss at any corner; every port buffered | the same | sign-off electrical |
+| Fabric clock | 2.5 ns | met at placement (+788 ps, r02) | met (+826.7 ps, the flow's final timing) | sign-off slack |
+| Clock tree, `clk` | insertion at most 350 ps, skew at most 80 ps | SS 318.6 / 60.2 ps, TT 259.4 / 57.2, FF 230.5 / 57.6 | SS 334.7 / 75.2 ps, TT 267.1 / 65.8, FF 231.5 / 60.5 | scripts/clock_tree.tcl |
+| Clock tree, `hclk` | the same | at most 74.0 / 3.7 ps | at most 75.8 / 7.1 ps | scripts/clock_tree.tcl |
+| SLVT | at most 25% of cells | 0.36% | 0.34% | scripts/slvt_share.tcl |
+| Utilization | 44% for A, 48% for B, about 1.4:1 | 45.69%, core 255.420 x 183.060 um, die 257.580 x 185.220 um (47,709 um2) | 49.74%, core 255.420 x 173.880 um, die 257.580 x 176.040 um (45,344 um2) | scripts/utilization.tcl |
+| Kept pins | B keeps A's west, east and south pins and the north order | n/a (the reference) | all 1,380 pins kept on the clock tree databases (r16); final databases not compared | scripts/kept_pins.tcl |
+| Layers | signals M1 to M7, power M8 and M9 | routing passes on M2 to M7 (886,430 um of wire), and the supply pins are the M9 straps | routing passes on M2 to M7 (881,214 um of wire), the same supply pins | sign-off routing |
+| IR drop | at most 2.5% per rail | VDD 1.22%, VSS 1.30% (estimated SRAM power) | VDD 1.31%, VSS 1.35% (estimated SRAM power) | sign-off ir |
+| DRC, LVS | clean | no marker of a rule that stock blocks keep (99 of 494 windows); LVS passes (traced, no device deck in the kit) | the same (94 of 468 windows) | sign-off drc and lvs |
+| Scan | full scan, chains shift | 16 chains, 11,919 flops shift | the same | scripts/scan_shift.py |
+| Reset | no unknown control output after reset | passes | same netlist | scripts/reset_x.py |
+| Cells | about 48,000 placed (corrected to about 95,000) | 72,956 at synthesis, 87,576 routed (taps and fill left out) | 87,387 routed (the SLVT script's count) | |
+| Power | | 102.41 mW (sign-off's workload, TT) | sign-off's power check passes; its figure was not kept (see run r18) | sign-off power |
 
 ## What you need
 
