@@ -15,3 +15,19 @@ dmvr-a,setup_slack_ns,0.014731
 dmvr-a,synth_cells,72956
 dmvr-a,timed_endpoints,56725
 dmvr-a,wire_length_um,886430
+dmvr-b,bench_cycles,2911
+dmvr-b,bench_subblock_cycles,53.83
+dmvr-b,bench_window_latency_cycles,59
+dmvr-b,cell_area_um2,12443.6
+dmvr-b,core_area_um2,44412.4
+dmvr-b,die_area_um2,45344.4
+dmvr-b,excepted_endpoints,317
+dmvr-b,exceptions,19
+dmvr-b,hold_slack_ns,0.004526
+dmvr-b,max_delays_ns,13.409
+dmvr-b,period_ns,0.909
+dmvr-b,power_mw,102.392
+dmvr-b,setup_slack_ns,0.011869
+dmvr-b,synth_cells,72956
+dmvr-b,timed_endpoints,56747
+dmvr-b,wire_length_um,881214
