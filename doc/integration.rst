@@ -14,11 +14,11 @@ via resistance, run r14 the database before it, run r11 an earlier routed
 database of revision A, runs r10, r13 and r16 revision B taken to global
 routing, run r17 revision B routed in detail, and run r18 revision B
 after its ECO stage, to GDS. The block is not signed off. On run r15's
-database revision A passes sign-off and the project's own checks. On run
-r18's database revision B passes every sign-off group but ``frozen``, which
-needs revision A's routed database of the current flow, and the project's
-own checks that need only revision B. Figures that are still missing are
-shown as not yet measured.
+database revision A passes sign-off and the project's own checks, and on
+run r18's database revision B does (SIGNOFF PASS, with the ``frozen`` check
+against revision A's routed database of run r18). Revision A has not yet
+been through the ECO and final stages of the current flow. Figures that are
+still missing are shown as not yet measured.
 
 Outlines
 --------
@@ -385,7 +385,8 @@ Clock                6.55
 Total                102.76
 ===================  ========
 
-Of the total, 1.86 mW is leakage. Revision B's power is not yet measured.
+Of the total, 1.86 mW is leakage. Revision B takes 102.39 mW on the same
+workload (run r18).
 
 Estimates
 ---------
@@ -440,8 +441,12 @@ README.txt says SIGNOFF PASS. ``make check-handoff`` passed on them: the
 abstract's 1,380 pins against the pin map and the database, each model
 against its corner (9,842 of 9,842 clock-to-output points ordered slow,
 typical, fast), the netlist against the database, and the GDS's top cell
-and 1,406 pin shapes. Revision B's final database exists (run r18), but its views have not been
-built yet.
+and 1,406 pin shapes. Revision B's views come from run r18's final database (the flow of commit
+bb6be1a), which passes sign-off, and their README.txt says SIGNOFF PASS.
+``make check-handoff REV=b`` passed on them: the abstract's 1,382 pins
+against the database, the netlist's 87,401 instances, each model against
+its corner (9,842 of 9,842 clock-to-output points ordered slow, typical,
+fast), and the GDS's top cell and 1,406 pin shapes.
 
 Sign-off of a top that contains the block as a hardened block requires the
 sign-off run of the block to pass on the same GDS and RTL. Until the block

@@ -101,36 +101,29 @@ Sign-off
 --------
 
 Revision A's routed database, from which the [frozen] table of both
-revisions starts, did not exist when revision B's database was done, so
-``signoff run -D rev=b`` ran with ``--only`` on every group but
-``frozen``. Revision A's detailed routing ran beside it at 14 threads.
-The first run, at 4 jobs, was stopped by the kernel's out-of-memory killer
-after 18 of its groups had passed (the run's processes had been given the
-higher out-of-memory score, so that the routing would keep its memory).
-The groups that it had not finished ran again at 2 jobs, in runs of their
-own. No group failed.
+revisions starts, did not exist when revision B's final database was done,
+so ``signoff run -D rev=b`` first ran with ``--only`` on every group but
+``frozen``, beside revision A's detailed routing. That run, at 4 jobs, was
+stopped by the kernel's out-of-memory killer after 18 groups had passed
+(its processes had the higher out-of-memory score, so that the routing
+kept its memory), and the rest ran at 2 jobs in runs of their own. No
+group failed there. ``goals`` and ``record`` errored, since split runs
+measure no bench or area figure and ``runs/signoff.csv`` had no row for
+revision B.
+
+Once revision A's routed database was written, ``make REV=b signoff-run
+RECORD=1`` ran every group in one run (27 minutes, 8 jobs) and wrote
+revision B's row of ``runs/signoff.csv``:
 
 .. code-block:: text
 
-   PASS  size         2 of 2 items passed, 48 s
-   PASS  structure    7 of 7 items passed, 74 s
-   PASS  placement    4 of 4 items passed, 78 s
-   PASS  design       14 of 14 items passed, 120 s
-   PASS  equiv        6 of 6 items passed, 317 s
-   PASS  lvs          7 of 7 items passed, 475 s
-   PASS  grid         7 of 7 items passed, 535 s
-   PASS  electrical   13 of 13 items passed, 734 s
-   PASS  parasitics   3 of 3 items passed, 736 s
-   PASS  slack        36 of 36 items passed, 739 s
-   PASS  corners      11 of 11 items passed, 740 s
-   PASS  coverage     3 of 3 items passed, 850 s
-   PASS  crossings    8 of 8 items passed, 888 s
-   PASS  bench        16 of 16 items passed, 900 s
-   PASS  power        4 of 4 items passed, 1119 s
-   PASS  rtl          7 of 7 items passed, 1229 s
-   PASS  macros       11 of 11 items passed, 1072 s
-   PASS  routing      6 of 6 items passed, 1554 s
-   PASS  ir           2 of 2 items passed, 1652 s
+   PASS  frozen       2 of 2 items passed, 423 s
+   PASS  slack        36 of 36 items passed, 369 s
+   PASS  drc          3 of 3 items passed, 1599 s
+   PASS  mutants      2 of 2 items passed, 1613 s
+   PASS  goals        4 of 4 items passed, 0 s
+   figures: bench_subblock_cycles=53.83 bench_window_latency_cycles=59 bench_cycles=2911 synth_cells=72956 die_area_um2=45344 core_area_um2=44412 cell_area_um2=12444 wire_length_um=8.8121e+05 power_mw=102.39 period_ns=0.909 setup_slack_ns=0.011869 hold_slack_ns=0.004526 timed_endpoints=56747 exceptions=19 excepted_endpoints=317 max_delays_ns=13.409
+   SIGNOFF PASS dmvr-b: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 Sign-off's timing, worst slack by mode and corner (``rev=b``):
 
@@ -162,10 +155,76 @@ IR drop VDD / VSS              1.22/1.30%  1.31/1.35%
 ECO routing passes to 0        7           17
 =============================  ==========  ==========
 
+Revision A's detailed routing
+-----------------------------
+
+Revision A's detailed routing ran from run r16's global-route database at
+14 threads once revision B's ECO stage had ended, beside revision B's
+sign-off. It took 2 h 27 min (8,857 s), the router 2 h 20 min at a peak of
+33.7 GB, and ended with 3 markers after 30 passes:
+
+.. code-block:: text
+
+   [INFO DRT-0267] cpu time = 16:28:43, elapsed time = 02:19:46, memory = 27933.78 (MB), peak = 33718.01 (MB)
+   [flow 8842.0 s] router markers left: 3
+
+=====  ==========  ==============
+Pass   Markers     Elapsed (min)
+=====  ==========  ==============
+0      48,756      23.4
+1      13,254      21.3
+2      11,385      14.6
+3      2,707       10.4
+5      600         2.5
+10     175         4.0
+15     56          3.1
+17     190         6.1
+18     39          9.4
+21     5           5.5
+29     3           0.0
+=====  ==========  ==============
+
+After the fifth pass most passes took 2 to 4 minutes and none more than
+9.4, against 7 to 18 minutes for each of revision B's passes 11 to 17 in
+run r17. Revision A's ECO stage
+did not run, since it could not end before the session did.
+
+Kept pins
+---------
+
+With revision A's routed database in place of its final one,
+``scripts/kept_pins.tcl`` passed against revision B's final database. The
+pins do not move after the floorplan, but revision A's clock figures are
+those of its clock tree stage on estimated parasitics:
+
+.. code-block:: text
+
+   kept pins: pins pass
+     revision a: insertion at most 329.9 ps, skew at most 53.0 ps (parasitics estimated)
+     revision b: insertion at most 334.7 ps, skew at most 75.2 ps (parasitics spef)
+   kept pins: pass, pins kept and insertion within 350.0 ps, skew within 80.0 ps in both revisions
+
+Revision B's own checks on its final database all passed:
+
+.. code-block:: text
+
+   utilization: pass, 49.74% of 25016.9 um2 (core less macros), target 48.0%, band 46.0 to 50.0%
+   slvt share: pass, 301 of 87387 cells are SLVT, 0.34%, limit 25%
+   clock tree: pass, insertion and skew within 350.0 and 80.0 ps in every mode and corner
+   scan shift: pass, 16 chains of 11919 flops shift alternating bits and a walking one
+
+Revision B's clock skew at SS grew from 56.0 ps on the placement
+parasitics (run r16) to 75.2 ps on the extraction, 4.8 ps inside the limit.
+The latest register is a list 1 mouth register of the middle pair and the
+earliest one in list 0's interpolator.
+
 What was not run
 ----------------
 
-- ``frozen`` for revision B, and so a whole ``signoff run -D rev=b`` with
-  one verdict: it needs revision A's routed database.
-- The kept-pin and clock script on both final databases, and revision B's
-  hand-off views.
+- Revision A's ECO, Vt swap and final stages on the current flow, its
+  sign-off and hand-off views, and so the kept-pin and clock script on
+  both final databases.
+- A larger hold margin for revision B at FF. Its +4.5 ps is inside the
+  block's target but below the 6 ps by which a flat run of the top reads
+  lower (integration notes, Hold), so a flat run can show a miss of about
+  1.5 ps on that path.

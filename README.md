@@ -16,12 +16,15 @@ flow of commit 9a1f817 (run r15): after the ECO stage, `signoff run` gives
 SIGNOFF PASS (28 checks passed, the rest not applicable), with +14.7 ps of
 setup slack at SS and +10.0 ps of hold slack at FF, and the project's own
 checks pass on it, the clock tree among them (60.2 ps of skew at SS).
-Revision B went to GDS through its ECO stage in run r18, and every sign-off
-group but `frozen` passes on it, with +11.9 ps of setup slack at SS and
-+4.5 ps of hold slack at FF. Its `frozen` check, and so one whole
-`signoff run -D rev=b`, needs revision A's routed database of the current
-flow, which has not been through its ECO stage yet. The kept-pin comparison
-of the final databases and revision B's hand-off views are still to come.
+Revision B went to GDS through its ECO stage in run r18 (commit bb6be1a),
+and a whole `signoff run -D rev=b` gives SIGNOFF PASS on it (29 checks
+passed, the rest not applicable), the `frozen` check against revision A's
+routed database of the current flow among them, with +11.9 ps of setup slack
+at SS and +4.5 ps of hold slack at FF. The project's own checks pass on it.
+Revision A's database of the current flow is routed in detail but has not
+been through its ECO stage, so the kept-pin comparison of both final
+databases and a sign-off of revision A on the current flow are still to
+come.
 `signoff/pending` lists every open item with its figure, and
 `runs/r15_kit_via_resistance.rst` and `runs/r18_revision_b_eco_signoff.rst`
 give the runs.
@@ -49,7 +52,7 @@ Function, throughput, mutants and coverage are properties of the one RTL.
 | Mutants | 26 of 30 and 14 of 20 caught | passed (93.3% and 95.0%); 3 survivors, listed in the plan | same RTL | sign-off mutants |
 | Coverage | 90% of lines and branches | passed | passed | sign-off coverage |
 | Equivalence | final netlist equal to the synthesized one and the RTL | proved (5 of 39,855 RTL points by 20,000 random cycles) | the same | sign-off equiv and rtl |
-| Frozen netlist | B keeps A's logic and pin order | n/a | not run: A's routed database of the current flow was not ready | sign-off frozen |
+| Frozen netlist | B keeps A's logic and pin order | n/a | passed, against A's routed database of run r18 | sign-off frozen |
 | Core clock setup | 909 ps at SS, 0.63 V, 100 C, 5% OCV | +14.7 ps | +11.9 ps | sign-off slack |
 | Hold | at SS, TT and FF, both modes | +10.0 ps (FF), +15.5 ps (TT), +24.0 ps (SS) | +4.5 ps (FF), +16.7 ps (TT), +26.5 ps (SS) | sign-off slack |
 | Slew, capacitance, fanout | Liberty and SDC limits | no miss at any corner; every port buffered | the same | sign-off electrical |
@@ -58,14 +61,14 @@ Function, throughput, mutants and coverage are properties of the one RTL.
 | Clock tree, `hclk` | the same | at most 74.0 / 3.7 ps | at most 75.8 / 7.1 ps | scripts/clock_tree.tcl |
 | SLVT | at most 25% of cells | 0.36% | 0.34% | scripts/slvt_share.tcl |
 | Utilization | 44% for A, 48% for B, about 1.4:1 | 45.69%, core 255.420 x 183.060 um, die 257.580 x 185.220 um (47,709 um2) | 49.74%, core 255.420 x 173.880 um, die 257.580 x 176.040 um (45,344 um2) | scripts/utilization.tcl |
-| Kept pins | B keeps A's west, east and south pins and the north order | n/a (the reference) | all 1,380 pins kept on the clock tree databases (r16); final databases not compared | scripts/kept_pins.tcl |
+| Kept pins | B keeps A's west, east and south pins and the north order | n/a (the reference) | all 1,380 pins kept, A's routed database against B's final one (r18); both final databases not compared | scripts/kept_pins.tcl |
 | Layers | signals M1 to M7, power M8 and M9 | routing passes on M2 to M7 (886,430 um of wire), and the supply pins are the M9 straps | routing passes on M2 to M7 (881,214 um of wire), the same supply pins | sign-off routing |
 | IR drop | at most 2.5% per rail | VDD 1.22%, VSS 1.30% (estimated SRAM power) | VDD 1.31%, VSS 1.35% (estimated SRAM power) | sign-off ir |
 | DRC, LVS | clean | no marker of a rule that stock blocks keep (99 of 494 windows); LVS passes (traced, no device deck in the kit) | the same (94 of 468 windows) | sign-off drc and lvs |
 | Scan | full scan, chains shift | 16 chains, 11,919 flops shift | the same | scripts/scan_shift.py |
 | Reset | no unknown control output after reset | passes | same netlist | scripts/reset_x.py |
-| Cells | about 48,000 placed (corrected to about 95,000) | 72,956 at synthesis, 87,576 routed (taps and fill left out) | 87,387 routed (the SLVT script's count) | |
-| Power | | 102.41 mW (sign-off's workload, TT) | sign-off's power check passes; its figure was not kept (see run r18) | sign-off power |
+| Cells | about 48,000 placed (corrected to about 95,000) | 72,956 at synthesis, 87,576 routed (taps and fill left out) | 87,387 routed (the SLVT script's count) | scripts/slvt_share.tcl |
+| Power | | 102.41 mW (sign-off's workload, TT) | 102.39 mW (sign-off's workload, TT) | sign-off power |
 
 ## What you need
 
@@ -115,8 +118,10 @@ ECO stage 50 minutes on 14 threads (three routing attempts), and a full
 (synthesis 252 s against 130 s), on which revision B's first routing pass
 took 48.7 minutes at 8 threads and 28.3 at 14, so the flow now routes at
 14 threads. On that machine revision B's detailed routing took 3 h 57 min
-at a peak of 33.5 GB, and its ECO stage spent 30 minutes on three routing
-attempts that stopped on pins without access points (run r17). `scripts/drop_map.py` draws sign-off's
+at a peak of 33.5 GB (run r17). In run r18 its ECO stage took 2 h 5 min,
+of which 1 h 26 min was the routing attempt that ended with no marker,
+and revision A's detailed routing took 2 h 27 min at a peak of 33.7 GB.
+A whole `signoff run` of revision B took 27 minutes there. `scripts/drop_map.py` draws sign-off's
 IR maps and needs matplotlib (`pip install matplotlib`).
 `make REV=a signoff-run RECORD=1` writes the run's figures to
 `runs/signoff.csv`, which is committed.
@@ -133,19 +138,16 @@ IR maps and needs matplotlib (`pip install matplotlib`).
 Release 1.0 has not been made, and the design is not signed off. What
 stands between it and the release:
 
-- revision A: detailed routing, the ECO stage and sign-off again, since
-  the flow now routes at 14 threads and run r15's database was routed at 8;
-- revision B: the ECO stage (run r17 stopped it in its fourth routing attempt), the Vt
-  swap and final stages, GDS and `signoff run -D rev=b`;
+- revision A: the ECO stage, final stages and sign-off on the current flow
+  (run r18 routed it in detail at 14 threads, with 3 markers left);
+- revision B: a larger hold margin at FF for flat timing (+4.5 ps against
+  the 6 ps by which a flat run reads lower);
 - the kept-pin and clock comparison on both final databases;
-- revision B's hand-off views;
+- both revisions' hand-off views from the current flow;
 - one `make signoff` from a clean clone, then `signoff run --release` on
   each revision. On run r16's machine both revisions' stages up to global
   routing took 105 minutes side by side, and each revision's detailed
-  routing and ECO stage must then run alone, one after another. Revision
-  A's took 2 h 48 min on a machine about twice as fast per core (run r15).
-  At 14 threads on run r16's machine, the first routing pass took 24.4
-  minutes for revision A and 18.6 for revision B run alone, and revision
-  B's whole detailed routing 3 h 57 min (run r17). Scaled from these and
-  from run r15's other stage times, the whole run would take more than
-  10 hours there.
+  routing and ECO stage must then run alone, one after another: revision
+  B's 3 h 57 min and 2 h 5 min (runs r17 and r18), revision A's detailed
+  routing 2 h 27 min (run r18). With the final stages and both sign-off
+  runs, the whole run takes more than 10 hours there.
