@@ -143,6 +143,21 @@ The worst setup path ends at the read-out's picked row
 path at a write-data pin of ``u_luma_l1_b2``. Static IR drop, on the
 workload's power with the estimated SRAM power: VDD 1.31%, VSS 1.35%.
 
+Hand-off views
+--------------
+
+``make handoff REV=b`` wrote the views into ``build/handoff/dmvr_b`` in
+4 minutes, and their README.txt gives the database's sign-off state from
+the whole run above. ``make check-handoff REV=b`` passed:
+
+.. code-block:: text
+
+   pass lef terminals: 1382 database terminals with 1406 boxes, LEF has 1382 pins, 0 missing, 0 differ, 0 extra
+   pass netlist instances: module dmvr 87401 instances, database 87401 after 307638 fill and tap cells, 0 missing, 0 extra, 0 of another master
+   pass liberty order clock-to-output: 9842 of 9842 clock-to-output table points ordered slow > typical > fast
+   pass gds pins: 1406 pin shapes and 1382 labels in dmvr, database 1406 terminal boxes, 0 missing, 0 extra, 0 terminals without a label on their pin
+   [views] every check passed for build/handoff/dmvr_b
+
 Against revision A (run r15)
 ----------------------------
 
