@@ -87,8 +87,8 @@ The test command, which CI runs, is:
 It runs the model's checks, `signoff run signoff/dmvr.toml --only
 lock,design,bench,mutants,coverage`, the flow through global placement of
 revision A, `signoff run --early` on the placed database, and the
-floorplan and scan check. It took 1,011 s in the CI run of commit a17b81c,
-on the machine of runs r16 and r17. Other targets:
+floorplan and scan check. It took 891 s in the CI run of commit 1dc5411,
+on the machine of runs r16 to r18. Other targets:
 
 | Target | What it does |
 |---|---|
