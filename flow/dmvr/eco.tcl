@@ -18,13 +18,6 @@ set to $::env(ECO_TO)
 # and the kit's extraction that takes in 219 endpoints, against 1,157 at
 # 60 ps and the 595 that r14's repair took on the doubled via resistance.
 set eco_setup_margin 40
-
-# Repair hold in revision B to 16 ps. Its rerouted nets lost 5.5 ps of
-# hold at FF against the estimate in run r18 (+10.0 to +4.5 ps), and a flat
-# run of the top reads hold inside a block 4 to 6 ps lower than the block
-# alone, so the block keeps 6 ps after rerouting. Revision A kept +10.0 ps
-# at FF with 10 ps (run r15).
-set eco_hold_margin [dict get {a 10 b 16} $revision]
 set reports $out/reports
 file mkdir $reports
 
@@ -129,7 +122,7 @@ repair_timing -setup -setup_margin $eco_setup_margin -verbose
 flow_note_slack "setup repaired"
 
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $eco_hold_margin -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
 set_dont_use $hold_cells
 flow_note_slack "hold repaired"
 rename design_is_routed {}
