@@ -166,6 +166,8 @@ proc measure_session {mode corner} {
     set earliest ""
     set latest ""
     set earliest_early ""
+    set register_sum 0.0
+    set register_count 0
     foreach pin $pins {
       set master [get_property [get_cells -of_objects $pin] ref_name]
       if {[regexp {^(SDFH|DFFH|fakeram)} $master]} {
@@ -184,6 +186,12 @@ proc measure_session {mode corner} {
       }
       set arrival [expr {$arrival * $to_ps}]
       set early [expr {[get_property $pin arrival_min_$edge] * $to_ps}]
+
+      # Mean over the registers alone, the reference of the port budgets
+      if {![string match fakeram* $master]} {
+        set register_sum [expr {$register_sum + $arrival}]
+        incr register_count
+      }
       if {$earliest_early eq "" || $early < $earliest_early} {
         set earliest_early $early
       }
@@ -198,6 +206,10 @@ proc measure_session {mode corner} {
     set insertion [lindex $latest 0]
     set skew [expr {$insertion - [lindex $earliest 0]}]
     set early_skew [expr {$insertion - $earliest_early}]
+    if {$register_count == 0} {
+      fail "no register clock pin besides the macros is on clock $name"
+    }
+    set mean [expr {$register_sum / $register_count}]
     set result pass
     if {$insertion > $max_insertion_ps || $skew > $max_skew_ps} {
       set result FAIL
@@ -208,8 +220,9 @@ proc measure_session {mode corner} {
     puts "    latest   [lindex $latest 1]"
     puts "    earliest [lindex $earliest 1]"
     puts [format "    spread from the earliest early arrival %.1f ps (not judged)" $early_skew]
-    lappend figures [format "%s %s %s sinks=%d insertion_ps=%.1f earliest_ps=%.1f skew_ps=%.1f early_skew_ps=%.1f parasitics=%s %s" \
-      $mode $corner $name [llength $pins] $insertion [lindex $earliest 0] $skew $early_skew $parasitics $result]
+    puts [format "    mean arrival at %d registers %.1f ps (not judged)" $register_count $mean]
+    lappend figures [format "%s %s %s sinks=%d insertion_ps=%.1f earliest_ps=%.1f skew_ps=%.1f early_skew_ps=%.1f mean_ps=%.1f parasitics=%s %s" \
+      $mode $corner $name [llength $pins] $insertion [lindex $earliest 0] $skew $early_skew $mean $parasitics $result]
   }
   if {$macro_sinks != $macros} {
     fail "$macro_sinks macro clock pins are timed, but the database holds $macros macros"
