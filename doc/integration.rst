@@ -8,17 +8,19 @@ gives what you need to place the block in the top, connect its pins and
 supplies, balance your clock trees with the block's tree, and time its
 ports.
 
-Each figure below names the run that produced it. Run r15 is revision A
+Each figure below names the run that produced it. Run r19 is revision A
 routed in detail, repaired by the ECO stage and extracted with sign-off's
-via resistance, run r14 the database before it, run r11 an earlier routed
-database of revision A, runs r10, r13 and r16 revision B taken to global
-routing, run r17 revision B routed in detail, and run r18 revision B
-after its ECO stage, to GDS. The block is not signed off. On run r15's
-database revision A passes sign-off and the project's own checks, and on
-run r18's database revision B does (SIGNOFF PASS, with the ``frozen`` check
-against revision A's routed database of run r18). Revision A has not yet
-been through the ECO and final stages of the current flow. Figures that are
-still missing are shown as not yet measured.
+via resistance, to GDS, and run r18 revision B in the same way. Run r15 is
+an earlier build of revision A on another machine, by the flow of commit
+9a1f817, with the same figures as run r19. Run r14 is the database before
+run r15, run r11 an earlier routed database of revision A, runs r10, r13
+and r16 revision B taken to global routing, and run r17 revision B routed
+in detail. On run r19's database revision A passes sign-off and the
+project's own checks, and on run r18's database revision B does (SIGNOFF
+PASS for each, with the ``frozen`` check against revision A's routed
+database). The block is not signed off as a release, and the project's
+README lists what is open. Figures that are still missing are shown as not
+yet measured.
 
 Outlines
 --------
@@ -175,13 +177,13 @@ Previous, without M7 straps     r11, routed       14.51%           5.96%        
                                                   (101.5 mV)       (41.7 mV)
 Current, M7 straps at 14.4 um   r11's placement   1.22%            1.33%            estimate
                                                   (8.54 mV)        (9.30 mV)
-Current, revision A routed      r15, routed       1.22%            1.30%            r15 result
+Current, revision A routed      r19, routed       1.22%            1.30%            r19 result
                                                   (8.53 mV)        (9.11 mV)
 Current, revision B routed      r18, routed       1.31%            1.35%            r18 result
                                                   (9.18 mV)        (9.48 mV)
 ==============================  ================  ===============  ===============  ==========
 
-On revision A's routed database (run r15, 102.41 mW at TT) the current
+On revision A's routed database (run r19, 102.41 mW at TT) the current
 grid drops 1.22% on ``VDD`` and 1.30% on ``VSS``, as the estimate on run
 r11's placement gave. The figures rest on the estimated macro power (see
 Estimates). The top may drop 1.28% on ``VDD`` and 1.20% on ``VSS`` up to
@@ -197,7 +199,7 @@ Clocks
 in ``func`` and ``shift``, and both modes give the same figures. The table
 lists the latest and earliest arrival, from the clock pin, at any register
 or macro clock pin, and the skew between the two. The mean arrival at the
-registers is the reference for the port budgets. Revisions A (run r15) and B
+registers is the reference for the port budgets. Revisions A (run r19) and B
 (run r18) are on the extracted parasitics of their final databases. Run
 r16's rows are revision B on the placement parasitics after its clock tree,
 for comparison.
@@ -207,12 +209,9 @@ Revision    Corner  clk       clk       clk       clk mean    hclk      hclk mea
                     latest    earliest  skew      at          latest    at
                                                   registers             registers
 ==========  ======  ========  ========  ========  ==========  ========  ==========
-A, r15      SS      318.6     258.4     60.2      not         74.0      not
-                                                  measured              measured
-A, r15      TT      259.4     202.2     57.2      not         54.6      not
-                                                  measured              measured
-A, r15      FF      230.5     172.9     57.6      not         44.6      not
-                                                  measured              measured
+A, r19      SS      318.6     258.4     60.2      287.1       74.0      72.1
+A, r19      TT      259.4     202.2     57.2      226.0       54.6      52.8
+A, r19      FF      230.5     172.9     57.6      194.1       44.6      42.9
 A, r11      SS      331.7     244.5     87.2      275.0       71.6      65.2
 A, r11      TT      265.9     197.5     68.5      217.6       52.9      48.2
 A, r11      FF      232.0     173.8     58.2      187.8       43.3      39.5
@@ -222,20 +221,21 @@ B, r16      TT      271.6     217.2     54.4      not yet     59.1      not yet
                                                   measured              measured
 B, r16      FF      239.5     185.3     54.1      not yet     48.3      not yet
                                                   measured              measured
-B, r18      SS      334.7     259.5     75.2      not         75.8      not
-                                                  measured              measured
-B, r18      TT      267.1     201.3     65.8      not         56.9      not
-                                                  measured              measured
-B, r18      FF      231.5     171.0     60.5      not         47.9      not
-                                                  measured              measured
+B, r18      SS      334.7     259.5     75.2      289.2       75.8      72.7
+B, r18      TT      267.1     201.3     65.8      226.6       56.9      54.0
+B, r18      FF      231.5     171.0     60.5      193.9       47.9      44.9
 ==========  ======  ========  ========  ========  ==========  ========  ==========
 
-All figures are in ps.
+All figures are in ps. The means are taken over the register clock pins
+without the 14 macro clock pins (11,865 registers on ``clk``, 57 on
+``hclk``), by ``scripts/clock_tree.tcl`` on the final databases of runs r19
+and r18.
 
 The limits are 350 ps for insertion and 80 ps for skew at each corner.
-Revision A meets both limits at every corner in run r15, and revision B
-in run r18, with 4.8 ps of skew margin at SS. The mean arrivals
-were not measured in run r15, and run r11's are given as a guide only.
+Revision A meets both limits at every corner in run r19, and revision B
+in run r18, with 4.8 ps of skew margin at SS. The two revisions' means
+differ by at most 2.1 ps at any corner, so one balance of your trees serves
+both.
 
 The port budgets assume that the reference cache and motion compensation
 clock their port registers at the block's mean arrival. Balance their trees
@@ -254,18 +254,20 @@ hold margin of at least 6 ps on each path into the block, so that no input
 changes earlier than 6 ps after the block's mean arrival at any corner.
 Expect the hold slacks of the block to read up to 6 ps lower in a flat run.
 
+Revision A, run r19, on its final database:
+
 =======  ======  ================  =============================================
-Mode     Corner  Worst hold, r15   Path
+Mode     Corner  Worst hold, r19   Path
 =======  ======  ================  =============================================
-func     SS      +24.0 ps          command queue to a list 1 mouth register
-func     TT      +15.5 ps          inside the read-out FIFO of list 1
-func     FF      +10.0 ps          between two list 0 mouth registers
-shift    SS      +24.0 ps          the same as in ``func``
-shift    TT      +15.5 ps          the same as in ``func``
-shift    FF      +10.0 ps          the same as in ``func``
-outputs  SS      +94.6 ps          ``win_mv[18]``, minimum output delay 0 (r11)
-outputs  TT      +62.7 ps          the same (r11)
-outputs  FF      +44.0 ps          the same (r11)
+both     SS      +24.0 ps          command queue to the scan input of a list 1
+                                   mouth register
+both     TT      +15.5 ps          inside the read-out FIFO of list 1, into a
+                                   scan input
+both     FF      +10.0 ps          list 0 mouth register to the scan input of a
+                                   transport register of the sequencer
+outputs  SS      +95.0 ps          ``win_mv[83]``, minimum output delay 0
+outputs  TT      +63.2 ps          ``win_mv[73]``
+outputs  FF      +43.8 ps          ``win_mv[73]``
 =======  ======  ================  =============================================
 
 Revision B, run r18, on its final database:
@@ -284,7 +286,7 @@ outputs  FF      +45.6 ps          ``win_mv[6]``
 Revision B's worst hold slack at FF, +4.5 ps, is inside the block and below
 the 6 ps by which a flat run can read lower. A flat run of a top with
 revision B can therefore show a hold miss of up to about 1.5 ps on that
-path until the block's ECO keeps a larger hold margin.
+path. A larger hold margin in revision B's ECO stage is still open.
 
 Port budgets
 ------------
@@ -354,8 +356,8 @@ core reset synchronizer, so ``rst_n`` drives the core domain directly. Each
 flop drives the next flop's SI from its QN output, so each position inverts
 the shifted bit. Both revisions are built from the same scan netlist. Chain
 n runs from ``scan_in[n]`` to ``scan_out[n]``. The lengths below are those
-of run r16's scan netlist, which both revisions share. Run r15's chains
-hold the same 11,919 flops.
+of run r16's scan netlist, which both revisions share. The final
+databases of runs r18 and r19 hold the same 11,919 flops in their chains.
 
 ==============================  ========  =====
 Chains                          Clock     Flops
@@ -371,7 +373,7 @@ Every scan input has a port buffer, inserted after the chains are stitched
 Power
 -----
 
-Run r15 gives 102.41 mW at TT in ``func``, with the sign-off workload
+Run r19 gives 102.41 mW at TT in ``func``, with the sign-off workload
 running ``clk`` at 909 ps and ``hclk`` at 2.5 ns. Glitch power is not
 counted. The table gives run r11's parts, which total 102.76 mW.
 
@@ -435,13 +437,14 @@ top. For a flat run, read the netlist and link it into the top, and read the
 SPEF for the block's instance.
 
 Views built from a database that misses a target are marked as such here.
-Revision A's views come from run r15's final database (built by commit
-9a1f817), which passes sign-off and the project's own checks, and their
-README.txt says SIGNOFF PASS. ``make check-handoff`` passed on them: the
-abstract's 1,380 pins against the pin map and the database, each model
-against its corner (9,842 of 9,842 clock-to-output points ordered slow,
-typical, fast), the netlist against the database, and the GDS's top cell
-and 1,406 pin shapes. Revision B's views come from run r18's final database (the flow of commit
+Revision A's views come from run r19's final database (the flow of commit
+bb6be1a, with the ECO script restored by commit 8344d39), which passes
+sign-off, and their README.txt says SIGNOFF PASS. ``make check-handoff
+REV=a`` passed on them: the abstract's 1,380 pins against the pin map and
+its 1,382 pins against the database, the netlist's 87,590 instances, each
+model against its corner (9,842 of 9,842 clock-to-output points ordered
+slow, typical, fast), and the GDS's top cell and 1,406 pin shapes.
+Revision B's views come from run r18's final database (the flow of commit
 bb6be1a), which passes sign-off, and their README.txt says SIGNOFF PASS.
 ``make check-handoff REV=b`` passed on them: the abstract's 1,382 pins
 against the database, the netlist's 87,401 instances, each model against

@@ -200,3 +200,13 @@ this table.
      - 0 router markers; sign-off drc passes (94 of 468 windows)
      - 12,550
      - 91,019
+   * - r19_revision_a_eco_signoff
+     - 8344d39 (flow of bb6be1a)
+     - revision A to GDS after its ECO stage, SIGNOFF PASS; own checks and kept pins on both final databases; a 16 ps hold margin for revision B stopped before routing
+     - +14.7
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0 router markers; sign-off drc passes (99 of 494 windows)
+     - 12,614
+     - 91,445
