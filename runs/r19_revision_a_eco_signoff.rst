@@ -203,6 +203,15 @@ What was not run
 - One ``make signoff`` from a clean clone. It takes about 13 hours on this
   machine, more than a session.
 - A larger hold margin for revision B that stays within its utilization
-  band, for instance a second ECO round that repairs only the endpoints
-  below 6 ps after rerouting.
+  band. On revision B's final database (run r18) a count of hold slack at
+  FF after this run (``report_checks -path_delay min -corner fast
+  -slack_max 12 -format end`` on ``6_final.odb`` with its SPEF, in a
+  session set up as the ECO stage's) found one endpoint
+  below 9.6 ps, ``u_luma_l1_b2`` ``wd_in[44]`` at +4.53 ps, then 5 below
+  10 ps and 595 below 12 ps. Its path is a head register of the reference
+  write unit, an inverter and a wire buffer (``BUFx10``) that also feeds
+  the other bank, with no hold buffer. A second ECO round that repairs
+  hold to 10 ps on the rerouted database would therefore touch about five
+  endpoints. It was not run, since with revision B's routing, sign-off and
+  views it would not end within the session.
 - ``signoff run --release``, since the pending list is not empty.

@@ -22,8 +22,8 @@ database. The project's own checks pass on both final databases, the
 kept-pin and clock comparison among them.
 
 The block is still **not signed off** as a release. The single
-`make signoff` from a clean clone has not been run (it takes more than
-10 hours on this machine), revision B's hold slack at FF is below the
+`make signoff` from a clean clone has not been run (it takes about
+13 hours on this machine), revision B's hold slack at FF is below the
 margin that a flat run of the top takes, and the placed cell count is
 above the plan's first figure. `signoff/pending` lists each open item with
 its figure, and `runs/r18_revision_b_eco_signoff.rst` and
@@ -157,7 +157,9 @@ both, but these items are open:
 - Revision B's hold slack at FF, +4.5 ps, is below the 6 ps by which a
   flat run of the top reads lower (`flat_hold_b`). A hold margin of 16 ps
   in its ECO stage took in 3,112 endpoints and would have passed the
-  utilization band (run r19).
+  utilization band (run r19). Only that one endpoint lies below 9.6 ps, so
+  a second ECO round at 10 ps would touch about five endpoints; it has not
+  been run.
 - The placed cell count, 87,576 in revision A, is above the plan's first
   figure of about 48,000 (`placed_cells`).
 
