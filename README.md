@@ -90,8 +90,8 @@ The test command, which CI runs, is:
 It runs the model's checks, `signoff run signoff/dmvr.toml --only
 lock,design,bench,mutants,coverage`, the flow through global placement of
 revision A, `signoff run --early` on the placed database, and the
-floorplan and scan check. It took 891 s in the CI run of commit 1dc5411,
-on the machine of runs r16 to r18. Other targets:
+floorplan and scan check. It took 959 s in the CI run of commit 1e977da,
+on the machine of runs r16 to r19. Other targets:
 
 | Target | What it does |
 |---|---|
