@@ -210,8 +210,18 @@ What was not run
   below 9.6 ps, ``u_luma_l1_b2`` ``wd_in[44]`` at +4.53 ps, then 5 below
   10 ps and 595 below 12 ps. Its path is a head register of the reference
   write unit, an inverter and a wire buffer (``BUFx10``) that also feeds
-  the other bank, with no hold buffer. A second ECO round that repairs
-  hold to 10 ps on the rerouted database would therefore touch about five
-  endpoints. It was not run, since with revision B's routing, sign-off and
-  views it would not end within the session.
+  the other bank, with no hold buffer. The ECO stage's hold repair at
+  10 ps, run alone on that database and its SPEF without saving anything,
+  found 5 endpoints and inserted 6 hold buffers (+0.6 um2), with setup at
+  SS unchanged at +11.9 ps on the estimate:
+
+  .. code-block:: text
+
+     [INFO RSZ-0046] Found 5 endpoints with hold violations.
+     [INFO RSZ-0032] Inserted 6 hold buffers.
+     [flow  140.7 s] hold repaired: setup worst 11.9 ps, total 0.0 ps, hold worst 10.0 ps, 395031 cells, 21008.6 um2
+
+  A second ECO round of that size, with its rerouting, was not run, since
+  with revision B's sign-off and views it would not end within the
+  session.
 - ``signoff run --release``, since the pending list is not empty.
