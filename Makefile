@@ -152,7 +152,7 @@ $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_2_route.stamp
 # 5.3 ECO: repair on the extracted parasitics, then reroute the changed nets
 
 .PHONY: eco
-eco: $(FLOW_BUILD)/5_3_eco.odb
+eco: $(FLOW_BUILD)/5_3_eco_hold.odb
 
 $(FLOW_BUILD)/5_3_eco.stamp: $(FLOW_BUILD)/5_2_route.odb FORCE
 	$(call stamp,$< $(SDC) $(SETUP) $(PARASITICS) $(BLOCK_FLOW)/extraction.tcl $(BLOCK_FLOW)/eco.tcl $(BLOCK_FLOW)/eco_route.tcl,$(SDC))
@@ -160,12 +160,20 @@ $(FLOW_BUILD)/5_3_eco.stamp: $(FLOW_BUILD)/5_2_route.odb FORCE
 $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_3_eco.stamp
 	$(call run,5_3_eco,env ECO_FROM=5_2_route ECO_TO=5_3_eco $(OPENROAD) $(BLOCK_FLOW)/eco.tcl)
 
+# A second round repairs the hold endpoints that the first round's rerouted
+# nets left below the margin, and reroutes only their nets
+$(FLOW_BUILD)/5_3_eco_hold.stamp: $(FLOW_BUILD)/5_3_eco.odb FORCE
+	$(call stamp,$< $(FLOW_BUILD)/5_3_eco.spef $(SDC) $(SETUP) $(PARASITICS) $(BLOCK_FLOW)/extraction.tcl $(BLOCK_FLOW)/eco_hold.tcl $(BLOCK_FLOW)/eco_route.tcl,$(SDC))
+
+$(FLOW_BUILD)/5_3_eco_hold.odb: $(FLOW_BUILD)/5_3_eco_hold.stamp
+	$(call run,5_3_eco_hold,env ECO_FROM=5_3_eco ECO_TO=5_3_eco_hold $(OPENROAD) $(BLOCK_FLOW)/eco_hold.tcl)
+
 # 5.4 Slew repair on the routed database by Vt swaps, which keep every wire
 
 .PHONY: vt-swap
 vt-swap: $(FLOW_BUILD)/5_4_vt_swap.odb
 
-$(FLOW_BUILD)/5_4_vt_swap.stamp: $(FLOW_BUILD)/5_3_eco.odb FORCE
+$(FLOW_BUILD)/5_4_vt_swap.stamp: $(FLOW_BUILD)/5_3_eco_hold.odb FORCE
 	$(call stamp,$< $(SDC) $(SETUP) $(BLOCK_FLOW)/vt_swap.tcl,$(SDC))
 
 $(FLOW_BUILD)/5_4_vt_swap.odb: $(FLOW_BUILD)/5_4_vt_swap.stamp

@@ -6,11 +6,11 @@ set out $::env(STAGE_DIR)
 set reports $out/reports
 file mkdir $reports
 
-flow_load $out/5_3_eco.odb
+flow_load $out/5_3_eco_hold.odb
 set ::clock_tree_built 1
 flow_read_sdc
 foreach corner $corners {
-  read_spef -corner $corner $out/5_3_eco.spef
+  read_spef -corner $corner $out/5_3_eco_hold.spef
 }
 flow_note_slack "extracted"
 
