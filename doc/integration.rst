@@ -8,19 +8,20 @@ gives what you need to place the block in the top, connect its pins and
 supplies, balance your clock trees with the block's tree, and time its
 ports.
 
-Each figure below names the run that produced it. Run r19 is revision A
-routed in detail, repaired by the ECO stage and extracted with sign-off's
-via resistance, to GDS, and run r18 revision B in the same way. Run r15 is
-an earlier build of revision A on another machine, by the flow of commit
-9a1f817, with the same figures as run r19. Run r14 is the database before
-run r15, run r11 an earlier routed database of revision A, runs r10, r13
-and r16 revision B taken to global routing, and run r17 revision B routed
-in detail. On run r19's database revision A passes sign-off and the
-project's own checks, and on run r18's database revision B does (SIGNOFF
-PASS for each, with the ``frozen`` check against revision A's routed
-database). The block is not signed off as a release, and the project's
-README lists what is open. Figures that are still missing are shown as not
-yet measured.
+Each figure below names the run that produced it. Run r20 is both
+revisions routed in detail, repaired by the ECO stage's two rounds,
+extracted with sign-off's via resistance and taken to GDS. Its databases
+come from those of run r19 (revision A) and run r18 (revision B), which
+the second, hold-only round changed by 2 and 6 hold buffers. Run r15 is an
+earlier build of revision A on another machine, by the flow of commit
+9a1f817. Run r14 is the database before run r15, run r11 an earlier routed
+database of revision A, runs r10, r13 and r16 revision B taken to global
+routing, and run r17 revision B routed in detail. On run r20's databases
+both revisions pass sign-off and the project's own checks (SIGNOFF PASS
+for each, with the ``frozen`` check against revision A's routed database).
+The block is not signed off as a release, and the project's README lists
+what is open. Figures that are still missing are shown as not yet
+measured.
 
 Outlines
 --------
@@ -177,20 +178,22 @@ Previous, without M7 straps     r11, routed       14.51%           5.96%        
                                                   (101.5 mV)       (41.7 mV)
 Current, M7 straps at 14.4 um   r11's placement   1.22%            1.33%            estimate
                                                   (8.54 mV)        (9.30 mV)
-Current, revision A routed      r19, routed       1.22%            1.30%            r19 result
+Current, revision A routed      r20, routed       1.22%            1.30%            r20 result
                                                   (8.53 mV)        (9.11 mV)
-Current, revision B routed      r18, routed       1.31%            1.35%            r18 result
+Current, revision B routed      r20, routed       1.31%            1.35%            r20 result
                                                   (9.18 mV)        (9.48 mV)
 ==============================  ================  ===============  ===============  ==========
 
-On revision A's routed database (run r19, 102.41 mW at TT) the current
+On revision A's routed database (run r20, 102.41 mW at TT) the current
 grid drops 1.22% on ``VDD`` and 1.30% on ``VSS``, as the estimate on run
 r11's placement gave. The figures rest on the estimated macro power (see
 Estimates). The top may drop 1.28% on ``VDD`` and 1.20% on ``VSS`` up to
 the straps, about 9.0 mV and 8.4 mV of the 17.5 mV that 2.5% gives at TT. The drop of the previous grid was worst
 in the gaps between the macro pairs, north and south of the centre band.
-On the current grid, the worst point of both rails is a macro clock buffer
-in the centre band (x 162.9, y 92.1 um).
+On the current grid, the worst point of both rails is at a refined-vector
+macro in the centre band (``u_rvbuf_l1`` at x 172.9, y 81.5 um in
+revision A, run r20). In revision B it is the same macro for ``VDD`` and
+``u_rvbuf_l0`` for ``VSS``.
 
 Clocks
 ------
@@ -199,8 +202,8 @@ Clocks
 in ``func`` and ``shift``, and both modes give the same figures. The table
 lists the latest and earliest arrival, from the clock pin, at any register
 or macro clock pin, and the skew between the two. The mean arrival at the
-registers is the reference for the port budgets. Revisions A (run r19) and B
-(run r18) are on the extracted parasitics of their final databases. Run
+registers is the reference for the port budgets. Revisions A and B (run
+r20) are on the extracted parasitics of their final databases. Run
 r16's rows are revision B on the placement parasitics after its clock tree,
 for comparison.
 
@@ -209,9 +212,9 @@ Revision    Corner  clk       clk       clk       clk mean    hclk      hclk mea
                     latest    earliest  skew      at          latest    at
                                                   registers             registers
 ==========  ======  ========  ========  ========  ==========  ========  ==========
-A, r19      SS      318.6     258.4     60.2      287.1       74.0      72.1
-A, r19      TT      259.4     202.2     57.2      226.0       54.6      52.8
-A, r19      FF      230.5     172.9     57.6      194.1       44.6      42.9
+A, r20      SS      318.6     258.0     60.6      287.0       74.0      72.1
+A, r20      TT      259.4     202.2     57.2      225.8       54.6      52.9
+A, r20      FF      230.5     172.9     57.6      194.0       44.6      42.9
 A, r11      SS      331.7     244.5     87.2      275.0       71.6      65.2
 A, r11      TT      265.9     197.5     68.5      217.6       52.9      48.2
 A, r11      FF      232.0     173.8     58.2      187.8       43.3      39.5
@@ -221,21 +224,20 @@ B, r16      TT      271.6     217.2     54.4      not yet     59.1      not yet
                                                   measured              measured
 B, r16      FF      239.5     185.3     54.1      not yet     48.3      not yet
                                                   measured              measured
-B, r18      SS      334.7     259.5     75.2      289.2       75.8      72.7
-B, r18      TT      267.1     201.3     65.8      226.6       56.9      54.0
-B, r18      FF      231.5     171.0     60.5      193.9       47.9      44.9
+B, r20      SS      335.1     259.9     75.2      289.6       76.0      72.8
+B, r20      TT      267.5     201.8     65.7      227.0       57.2      54.1
+B, r20      FF      231.9     171.5     60.4      194.3       48.3      45.1
 ==========  ======  ========  ========  ========  ==========  ========  ==========
 
 All figures are in ps. The means are taken over the register clock pins
 without the 14 macro clock pins (11,865 registers on ``clk``, 57 on
-``hclk``), by ``scripts/clock_tree.tcl`` on the final databases of runs r19
-and r18.
+``hclk``), by ``scripts/clock_tree.tcl`` on the final databases of run
+r20.
 
 The limits are 350 ps for insertion and 80 ps for skew at each corner.
-Revision A meets both limits at every corner in run r19, and revision B
-in run r18, with 4.8 ps of skew margin at SS. The two revisions' means
-differ by at most 2.1 ps at any corner, so one balance of your trees serves
-both.
+Both revisions meet both limits at every corner in run r20, revision B
+with 4.8 ps of skew margin at SS. The two revisions' means differ by at
+most 2.6 ps at any corner, so one balance of your trees serves both.
 
 The port budgets assume that the reference cache and motion compensation
 clock their port registers at the block's mean arrival. Balance their trees
@@ -254,39 +256,42 @@ hold margin of at least 6 ps on each path into the block, so that no input
 changes earlier than 6 ps after the block's mean arrival at any corner.
 Expect the hold slacks of the block to read up to 6 ps lower in a flat run.
 
-Revision A, run r19, on its final database:
+Revision A, run r20, on its final database:
 
 =======  ======  ================  =============================================
-Mode     Corner  Worst hold, r19   Path
+Mode     Corner  Worst hold, r20   Path
 =======  ======  ================  =============================================
 both     SS      +24.0 ps          command queue to the scan input of a list 1
                                    mouth register
 both     TT      +15.5 ps          inside the read-out FIFO of list 1, into a
                                    scan input
-both     FF      +10.0 ps          list 0 mouth register to the scan input of a
-                                   transport register of the sequencer
-outputs  SS      +95.0 ps          ``win_mv[83]``, minimum output delay 0
-outputs  TT      +63.2 ps          ``win_mv[73]``
-outputs  FF      +43.8 ps          ``win_mv[73]``
+both     FF      +10.0 ps          between two list 0 mouth registers, into a
+                                   scan input
+outputs  SS      +95.2 ps          ``win_mv[83]``, minimum output delay 0
+outputs  TT      +63.0 ps          ``win_mv[73]``
+outputs  FF      +44.1 ps          ``win_mv[73]``
 =======  ======  ================  =============================================
 
-Revision B, run r18, on its final database:
+Revision B, run r20, on its final database:
 
 =======  ======  ================  =============================================
-Mode     Corner  Worst hold, r18   Path
+Mode     Corner  Worst hold, r20   Path
 =======  ======  ================  =============================================
-both     SS      +26.5 ps          into the scan input of a list 1 transport register
-both     TT      +16.7 ps          into the scan input of a list 1 mouth register
-both     FF      +4.5 ps           write data of ``u_luma_l1_b2`` (``wd_in[44]``)
-outputs  SS      +94.7 ps          ``win_mv[8]``, minimum output delay 0
+both     SS      +26.4 ps          list 1 interpolator to the scan input of a
+                                   sequencer transport register
+both     TT      +16.7 ps          between two list 1 mouth registers, into a
+                                   scan input
+both     FF      +6.8 ps           write data of ``u_luma_l1_b2`` (``wd_in[33]``)
+outputs  SS      +95.7 ps          ``win_mv[8]``, minimum output delay 0
 outputs  TT      +64.7 ps          ``win_mv[0]``
-outputs  FF      +45.6 ps          ``win_mv[6]``
+outputs  FF      +46.2 ps          ``win_mv[6]``
 =======  ======  ================  =============================================
 
-Revision B's worst hold slack at FF, +4.5 ps, is inside the block and below
-the 6 ps by which a flat run can read lower. A flat run of a top with
-revision B can therefore show a hold miss of up to about 1.5 ps on that
-path. A larger hold margin in revision B's ECO stage is still open.
+Every worst hold slack inside the block is at least 6.8 ps, above the 6 ps
+by which a flat run can read lower, so a flat run of a top with either
+revision keeps a positive hold slack inside the block. The ECO stage's
+second round repairs hold to 10 ps on the routed database, and the few
+paths whose neighbours it reroutes can come out a few ps lower.
 
 Port budgets
 ------------
@@ -357,7 +362,7 @@ flop drives the next flop's SI from its QN output, so each position inverts
 the shifted bit. Both revisions are built from the same scan netlist. Chain
 n runs from ``scan_in[n]`` to ``scan_out[n]``. The lengths below are those
 of run r16's scan netlist, which both revisions share. The final
-databases of runs r18 and r19 hold the same 11,919 flops in their chains.
+databases of run r20 hold the same 11,919 flops in their chains.
 
 ==============================  ========  =====
 Chains                          Clock     Flops
@@ -373,7 +378,7 @@ Every scan input has a port buffer, inserted after the chains are stitched
 Power
 -----
 
-Run r19 gives 102.41 mW at TT in ``func``, with the sign-off workload
+Run r20 gives 102.41 mW at TT in ``func``, with the sign-off workload
 running ``clk`` at 909 ps and ``hclk`` at 2.5 ns. Glitch power is not
 counted. The table gives run r11's parts, which total 102.76 mW.
 
@@ -388,7 +393,7 @@ Total                102.76
 ===================  ========
 
 Of the total, 1.86 mW is leakage. Revision B takes 102.39 mW on the same
-workload (run r18).
+workload (run r20).
 
 Estimates
 ---------
@@ -437,19 +442,13 @@ top. For a flat run, read the netlist and link it into the top, and read the
 SPEF for the block's instance.
 
 Views built from a database that misses a target are marked as such here.
-Revision A's views come from run r19's final database (the flow of commit
-bb6be1a, with the ECO script restored by commit 8344d39), which passes
-sign-off, and their README.txt says SIGNOFF PASS. ``make check-handoff
-REV=a`` passed on them: the abstract's 1,380 pins against the pin map and
-its 1,382 pins against the database, the netlist's 87,590 instances, each
+Both revisions' views come from run r20's final databases (the flow of
+commit 2326478), which pass sign-off, and their README.txt files say
+SIGNOFF PASS. ``make check-handoff`` passed on both: each abstract's 1,380
+pins against the pin map and its 1,382 pins against the database, the
+netlists' instances (87,592 in revision A, 87,407 in revision B), each
 model against its corner (9,842 of 9,842 clock-to-output points ordered
-slow, typical, fast), and the GDS's top cell and 1,406 pin shapes.
-Revision B's views come from run r18's final database (the flow of commit
-bb6be1a), which passes sign-off, and their README.txt says SIGNOFF PASS.
-``make check-handoff REV=b`` passed on them: the abstract's 1,382 pins
-against the database, the netlist's 87,401 instances, each model against
-its corner (9,842 of 9,842 clock-to-output points ordered slow, typical,
-fast), and the GDS's top cell and 1,406 pin shapes.
+slow, typical, fast), and each GDS's top cell and 1,406 pin shapes.
 
 Sign-off of a top that contains the block as a hardened block requires the
 sign-off run of the block to pass on the same GDS and RTL. Until the block

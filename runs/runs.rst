@@ -210,3 +210,13 @@ this table.
      - 0 router markers; sign-off drc passes (99 of 494 windows)
      - 12,614
      - 91,445
+   * - r20_hold_eco_round
+     - 2326478
+     - both revisions to GDS after a second, hold-only ECO round (A 2, B 6 hold buffers), SIGNOFF PASS for each; own checks and views on both
+     - A +15.1, B +11.9
+     - 0
+     - A +10.0, B +6.8 (FF)
+     - 0
+     - 0 router markers; sign-off drc passes (A 99 of 494, B 94 of 468 windows)
+     - A 12,614, B 12,550
+     - A 91,447, B 91,025

@@ -2,32 +2,32 @@ name,figure,value
 dmvr-a,bench_cycles,2911
 dmvr-a,bench_subblock_cycles,53.83
 dmvr-a,bench_window_latency_cycles,59
-dmvr-a,cell_area_um2,12500.9
+dmvr-a,cell_area_um2,12501.1
 dmvr-a,core_area_um2,46757.2
 dmvr-a,die_area_um2,47709
 dmvr-a,excepted_endpoints,317
 dmvr-a,exceptions,19
-dmvr-a,hold_slack_ns,0.009987
+dmvr-a,hold_slack_ns,0.010004
 dmvr-a,max_delays_ns,13.409
 dmvr-a,period_ns,0.909
-dmvr-a,power_mw,102.412
-dmvr-a,setup_slack_ns,0.014731
+dmvr-a,power_mw,102.413
+dmvr-a,setup_slack_ns,0.015091
 dmvr-a,synth_cells,72956
 dmvr-a,timed_endpoints,56725
-dmvr-a,wire_length_um,886430
+dmvr-a,wire_length_um,886432
 dmvr-b,bench_cycles,2911
 dmvr-b,bench_subblock_cycles,53.83
 dmvr-b,bench_window_latency_cycles,59
-dmvr-b,cell_area_um2,12443.6
+dmvr-b,cell_area_um2,12444.2
 dmvr-b,core_area_um2,44412.4
 dmvr-b,die_area_um2,45344.4
 dmvr-b,excepted_endpoints,317
 dmvr-b,exceptions,19
-dmvr-b,hold_slack_ns,0.004526
+dmvr-b,hold_slack_ns,0.006836
 dmvr-b,max_delays_ns,13.409
 dmvr-b,period_ns,0.909
-dmvr-b,power_mw,102.392
-dmvr-b,setup_slack_ns,0.011869
+dmvr-b,power_mw,102.395
+dmvr-b,setup_slack_ns,0.01185
 dmvr-b,synth_cells,72956
 dmvr-b,timed_endpoints,56747
-dmvr-b,wire_length_um,881214
+dmvr-b,wire_length_um,881359

@@ -9,25 +9,23 @@ luma and chroma windows at the refined position to motion compensation. It
 is one flat block, `dmvr`, in ASAP7 at 1.1 GHz, with 14 SRAM macros, built in
 two outlines (revision A, and a shorter revision B) from one frozen netlist.
 
-![Revision A after the ECO stage in the 44% outline (run r19)](runs/r19_route.png)
+![Revision A after its ECO rounds in the 44% outline (run r20)](runs/r20_route.png)
 
 Both revisions pass `signoff run` on their final databases, from the flow
-of commit bb6be1a. Revision A went through its ECO stage to GDS in run r19,
-and a whole `signoff run -D rev=a` gives SIGNOFF PASS (29 checks passed, the
-rest not applicable), with +14.7 ps of setup slack at SS and +10.0 ps of
-hold slack at FF. Revision B did the same in run r18 (SIGNOFF PASS, 29
-checks), with +11.9 ps of setup slack at SS and +4.5 ps of hold slack at
-FF. Both runs include the `frozen` check against revision A's routed
-database. The project's own checks pass on both final databases, the
-kept-pin and clock comparison among them.
+of commit 2326478. In run r20 each revision went from its routed and
+repaired database through a second ECO round that repairs hold alone, then
+to GDS. A whole `signoff run -D rev=a` gives SIGNOFF PASS (29 checks
+passed, the rest not applicable), with +15.1 ps of setup slack at SS and
++10.0 ps of hold slack at FF, and `signoff run -D rev=b` gives SIGNOFF
+PASS with +11.9 ps and +6.8 ps. Both runs include the `frozen` check
+against revision A's routed database. The project's own checks pass on
+both final databases, the kept-pin and clock comparison among them.
 
 The block is still **not signed off** as a release. The single
-`make signoff` from a clean clone has not been run (it takes about
-13 hours on this machine), revision B's hold slack at FF is below the
-margin that a flat run of the top takes, and the placed cell count is
-above the plan's first figure. `signoff/pending` lists each open item with
-its figure, and `runs/r18_revision_b_eco_signoff.rst` and
-`runs/r19_revision_a_eco_signoff.rst` give the runs.
+`make signoff` from a clean clone has not been run to its end (it takes
+about 15 hours on this machine), and the placed cell count is above the
+plan's first figure. `signoff/pending` lists each open item with its
+figure, and `runs/r20_hold_eco_round.rst` gives the last run.
 
 ## RTL freeze
 
@@ -36,18 +34,16 @@ reason from a report, a review or a failing test. One change followed:
 commit 0fcd3c3 registers the picked window row beside the read-out's FIFO,
 for run r11's setup miss. The bench, mutants, coverage, equivalence, the
 RTL match and gate-level simulation passed on it in the sign-off runs of
-r15, r18 and r19.
+r15, r18, r19 and r20.
 Revision B is built from revision A's netlist of this RTL.
 
 ## Targets and measured results
 
-Revision A is from run r19 and revision B from run r18, both from the
-flow of commit bb6be1a, on sign-off's extraction unless another source is
-named. Run r19's figures of revision A equal those of run r15 (commit
-9a1f817) on the previous machine.
-Function, throughput, mutants and coverage are properties of the one RTL.
+Both revisions are from run r20, by the flow of commit 2326478, on
+sign-off's extraction unless another source is named. Function,
+throughput, mutants and coverage are properties of the one RTL.
 
-| Target | Requirement | Revision A (r19) | Revision B (r18) | Source |
+| Target | Requirement | Revision A (r20) | Revision B (r20) | Source |
 |---|---|---|---|---|
 | Function | bit-exact to the standard's DMVR rules | the bench passes all runs on the RTL, and on the synthesized and final netlists from random starts | the same, on B's final netlist | sign-off bench, gatesim |
 | Throughput | one 16x16 subblock every 64 cycles | 53.8 cycles | same RTL | sign-off bench |
@@ -55,22 +51,22 @@ Function, throughput, mutants and coverage are properties of the one RTL.
 | Mutants | 26 of 30 and 14 of 20 caught | passed (93.3% and 95.0%); 3 survivors, listed in the plan | same RTL | sign-off mutants |
 | Coverage | 90% of lines and branches | passed | passed | sign-off coverage |
 | Equivalence | final netlist equal to the synthesized one and the RTL | proved (5 of 39,855 RTL points by 20,000 random cycles) | the same | sign-off equiv and rtl |
-| Frozen netlist | A and B keep the logic and pin order of A's routed database | passed (r19) | passed, against A's routed database of run r18 | sign-off frozen |
-| Core clock setup | 909 ps at SS, 0.63 V, 100 C, 5% OCV | +14.7 ps | +11.9 ps | sign-off slack |
-| Hold | at SS, TT and FF, both modes | +10.0 ps (FF), +15.5 ps (TT), +24.0 ps (SS) | +4.5 ps (FF), +16.7 ps (TT), +26.5 ps (SS) | sign-off slack |
+| Frozen netlist | A and B keep the logic and pin order of A's routed database | passed | passed, against A's final database of run r20 | sign-off frozen |
+| Core clock setup | 909 ps at SS, 0.63 V, 100 C, 5% OCV | +15.1 ps | +11.9 ps | sign-off slack |
+| Hold | at SS, TT and FF, both modes | +10.0 ps (FF), +15.5 ps (TT), +24.0 ps (SS) | +6.8 ps (FF), +16.7 ps (TT), +26.4 ps (SS) | sign-off slack |
 | Slew, capacitance, fanout | Liberty and SDC limits | no miss at any corner; every port buffered | the same | sign-off electrical |
 | Fabric clock | 2.5 ns | met (+820.8 ps, the flow's final timing) | met (+826.7 ps, the flow's final timing) | sign-off slack |
-| Clock tree, `clk` | insertion at most 350 ps, skew at most 80 ps | SS 318.6 / 60.2 ps, TT 259.4 / 57.2, FF 230.5 / 57.6 | SS 334.7 / 75.2 ps, TT 267.1 / 65.8, FF 231.5 / 60.5 | scripts/clock_tree.tcl |
-| Clock tree, `hclk` | the same | at most 74.0 / 3.7 ps | at most 75.8 / 7.1 ps | scripts/clock_tree.tcl |
+| Clock tree, `clk` | insertion at most 350 ps, skew at most 80 ps | SS 318.6 / 60.6 ps, TT 259.4 / 57.2, FF 230.5 / 57.6 | SS 335.1 / 75.2 ps, TT 267.5 / 65.7, FF 231.9 / 60.4 | scripts/clock_tree.tcl |
+| Clock tree, `hclk` | the same | at most 74.0 / 3.8 ps | at most 76.0 / 7.5 ps | scripts/clock_tree.tcl |
 | SLVT | at most 25% of cells | 0.36% | 0.34% | scripts/slvt_share.tcl |
 | Utilization | 44% for A, 48% for B, about 1.4:1 | 45.69%, core 255.420 x 183.060 um, die 257.580 x 185.220 um (47,709 um2) | 49.74%, core 255.420 x 173.880 um, die 257.580 x 176.040 um (45,344 um2) | scripts/utilization.tcl |
-| Kept pins | B keeps A's west, east and south pins and the north order | n/a (the reference) | all 1,380 pins kept, both final databases (r19) | scripts/kept_pins.tcl |
-| Layers | signals M1 to M7, power M8 and M9 | routing passes on M2 to M7 (886,430 um of wire), and the supply pins are the M9 straps | routing passes on M2 to M7 (881,214 um of wire), the same supply pins | sign-off routing |
+| Kept pins | B keeps A's west, east and south pins and the north order | n/a (the reference) | all 1,380 pins kept, both final databases | scripts/kept_pins.tcl |
+| Layers | signals M1 to M7, power M8 and M9 | routing passes on M2 to M7 (886,432 um of wire), and the supply pins are the M9 straps | routing passes on M2 to M7 (881,359 um of wire), the same supply pins | sign-off routing |
 | IR drop | at most 2.5% per rail | VDD 1.22%, VSS 1.30% (estimated SRAM power) | VDD 1.31%, VSS 1.35% (estimated SRAM power) | sign-off ir |
 | DRC, LVS | clean | no marker of a rule that stock blocks keep (99 of 494 windows); LVS passes (traced, no device deck in the kit) | the same (94 of 468 windows) | sign-off drc and lvs |
 | Scan | full scan, chains shift | 16 chains, 11,919 flops shift | the same | scripts/scan_shift.py |
 | Reset | no unknown control output after reset | passes | same netlist | scripts/reset_x.py |
-| Cells | about 48,000 placed (corrected to about 95,000) | 72,956 at synthesis, 87,576 routed (taps and fill left out) | 87,387 routed (the SLVT script's count) | scripts/slvt_share.tcl |
+| Cells | about 48,000 placed (corrected to about 95,000) | 72,956 at synthesis, 87,578 routed (taps and fill left out) | 87,393 routed (the SLVT script's count) | scripts/slvt_share.tcl |
 | Power | | 102.41 mW (sign-off's workload, TT) | 102.39 mW (sign-off's workload, TT) | sign-off power |
 
 ## What you need
@@ -97,7 +93,7 @@ on the machine of runs r16 to r19. Other targets:
 |---|---|
 | `make synth`, `make floorplan`, `make place` | one stage of revision A; `REV=b` for revision B |
 | `make cts`, `make global-route`, `make route` | the clock tree, global routing and detailed routing |
-| `make eco` | the ECO stage: extraction with the kit's via resistance (as sign-off's), repair with margins, and rerouting of the changed nets and of any net on a router marker, each routing attempt in a session of its own |
+| `make eco` | the ECO stage in two rounds. The first extracts with the kit's via resistance (as sign-off's), repairs slew, setup and hold with margins, and reroutes the changed nets and any net on a router marker, each routing attempt in a session of its own. The second repairs hold alone on the first round's extraction, at the same 10 ps margin, and reroutes only its own nets |
 | `make vt-swap` | swaps the drivers of pins over their slew limit to a faster Vt flavour, which changes no wire |
 | `make correlation` | the global-route estimate against the extraction of the routed database, path by path and layer by layer |
 | `make check-handoff` | each hand-off view against its source |
@@ -127,7 +123,11 @@ and revision A's detailed routing took 2 h 27 min at a peak of 33.7 GB.
 A whole `signoff run` of revision B took 27 minutes there. In run r19
 revision A's ECO stage took 80 minutes (three routing attempts, the last
 one 37 minutes at a peak of 34.9 GB), and a whole `signoff run` of
-revision A 30 minutes. `scripts/drop_map.py` draws sign-off's
+revision A 30 minutes. In run r20 the second, hold-only ECO round took
+59 minutes for revision B (three routing attempts, two of them stopped
+after about 14 minutes each) and 35 minutes for revision A (one attempt).
+Each attempt's first two passes sweep the whole die and take about
+9 minutes each, however few nets are open. `scripts/drop_map.py` draws sign-off's
 IR maps and needs matplotlib (`pip install matplotlib`).
 `make REV=a signoff-run RECORD=1` writes the run's figures to
 `runs/signoff.csv`, which is committed.
@@ -141,26 +141,20 @@ IR maps and needs matplotlib (`pip install matplotlib`).
 
 ## Release
 
-Release 1.0 is commit 8344d39, whose flow is that of commit bb6be1a, with
-the run records and documents of the commits that follow it. It is **not
-signed off**. Each revision passes `signoff run` on databases built stage
-by stage from that flow (runs r18 and r19), and the own checks pass on
-both, but these items are open:
+Release 1.0 is commit 2326478, with the run records and documents of the
+commits that follow it. It is **not signed off**. Each revision passes
+`signoff run` on databases built stage by stage from its flow (run r20),
+and the own checks pass on both, but these items are open:
 
-- One `make signoff` from a clean clone has not been run. On this machine
-  both revisions' stages up to global routing take 105 minutes side by
-  side (run r16), and each revision's detailed routing and ECO stage must
-  then run alone, one after another: revision B's 3 h 57 min and 2 h 5 min
-  (runs r17 and r18), revision A's 2 h 27 min and 80 minutes (runs r18 and
-  r19). With the final stages, both sign-off runs and the own checks, the
-  whole run takes about 13 hours, longer than one working session here.
-- Revision B's hold slack at FF, +4.5 ps, is below the 6 ps by which a
-  flat run of the top reads lower (`flat_hold_b`). A hold margin of 16 ps
-  in its ECO stage took in 3,112 endpoints and would have passed the
-  utilization band (run r19). Only that one endpoint lies below 9.6 ps, so
-  a second ECO round at 10 ps would touch about five endpoints; it has not
-  been run.
-- The placed cell count, 87,576 in revision A, is above the plan's first
+- One `make signoff` from a clean clone has not run to its end. On this
+  machine both revisions' stages up to global routing take 105 minutes
+  side by side (run r16), and each revision's detailed routing and ECO
+  rounds must then run alone, one after another: revision B's 3 h 57 min,
+  2 h 5 min and 59 minutes (runs r17, r18 and r20), revision A's 2 h 27 min,
+  80 minutes and 35 minutes (runs r18, r19 and r20). With the final stages,
+  both sign-off runs and the own checks, the whole run takes about
+  15 hours, longer than one working session here.
+- The placed cell count, 87,578 in revision A, is above the plan's first
   figure of about 48,000 (`placed_cells`).
 
 `signoff run --release` was not run, because the pending list is not empty.
