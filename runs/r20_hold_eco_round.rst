@@ -196,6 +196,35 @@ Revision A's final database (``build/flow/dmvr_a/6_final.odb``, drawn by
 ``flow/picture.tcl`` and reduced to 640 pixels wide). Revision B's
 picture is in run r18's record. This run added 6 cells to it.
 
+Clean clone of the release commit
+---------------------------------
+
+A clean clone of commit 2326478, with an empty build folder, then ran the
+stages of ``make signoff`` up to global routing: revision A to global
+placement, then both revisions to global routing side by side, as the
+target runs them. They took 88 minutes (5,275 s), beside revision B's
+sign-off run and a CI run. Stage times (s):
+
+==========  =====  =========  =========  ======  =====  ============
+Revision    Synth  Floorplan  Global     Place   Clock  Global route
+                              placement          tree
+==========  =====  =========  =========  ======  =====  ============
+A           177    23         443        548     656    2,108
+B           n/a    20         1,521      551     690    1,847
+==========  =====  =========  =========  ======  =====  ============
+
+Both global-routed databases are identical, byte for byte (equal
+SHA-256), to those in the build folder of runs r16 to r20, from which runs
+r17 to r20 routed. Every stamp up to global routing, and revision A's
+stamp of detailed routing, is equal too (91,158 cells and -10.9 ps of estimated setup slack after repair in
+revision A, 90,670 cells and -3.2 ps in revision B). Revision A's detailed
+routing in the clone then began with the same 48,756 markers after its
+first pass as in run r18.
+
+Revision A's detailed routing in the clone was stopped in its 17th pass,
+1 h 54 min in, with 56 markers left after the 16th, since it would not have
+ended in time. It will run again from its global-routed database.
+
 What failed or was not run
 --------------------------
 
@@ -204,6 +233,7 @@ What failed or was not run
   Killed process ... (python3) ... oom_score_adj:800``) after its
   equivalence group, with no verdict. The routing beside it went on. The
   run was repeated after revision A's sign-off, with nothing else routing.
-- One ``make signoff`` from a clean clone. It takes about 15 hours on this
-  machine, more than a session.
+- The rest of the clean clone's ``make signoff``: both revisions' detailed routing, ECO rounds and final stages, both
+  sign-off runs and the own checks, about 12 more hours. They are left to
+  the next sessions, each stopping between stages, in the same clone.
 - ``signoff run --release``, since the pending list is not empty.

@@ -86,8 +86,9 @@ The test command, which CI runs, is:
 It runs the model's checks, `signoff run signoff/dmvr.toml --only
 lock,design,bench,mutants,coverage`, the flow through global placement of
 revision A, `signoff run --early` on the placed database, and the
-floorplan and scan check. It took 959 s in the CI run of commit 1e977da,
-on the machine of runs r16 to r19. Other targets:
+floorplan and scan check. It took 1,167 s in the CI run of commit 6ed315e,
+on the machine of runs r16 to r20, beside the first stages of a clean
+clone's build. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -146,14 +147,16 @@ commits that follow it. It is **not signed off**. Each revision passes
 `signoff run` on databases built stage by stage from its flow (run r20),
 and the own checks pass on both, but these items are open:
 
-- One `make signoff` from a clean clone has not run to its end. On this
-  machine both revisions' stages up to global routing take 105 minutes
-  side by side (run r16), and each revision's detailed routing and ECO
+- One `make signoff` from a clean clone has not run to its end. A clean
+  clone of commit 2326478 ran its stages up to both revisions' global
+  routing in 88 minutes, with databases identical to those of runs r16 to
+  r20 (run r20). Each revision's detailed routing and ECO
   rounds must then run alone, one after another: revision B's 3 h 57 min,
   2 h 5 min and 59 minutes (runs r17, r18 and r20), revision A's 2 h 27 min,
   80 minutes and 35 minutes (runs r18, r19 and r20). With the final stages,
   both sign-off runs and the own checks, the whole run takes about
-  15 hours, longer than one working session here.
+  15 hours, longer than one working session here, so the clone's build
+  goes on in later sessions, each of which stops between stages.
 - The placed cell count, 87,578 in revision A, is above the plan's first
   figure of about 48,000 (`placed_cells`).
 
