@@ -220,3 +220,13 @@ this table.
      - 0 router markers; sign-off drc passes (A 99 of 494, B 94 of 468 windows)
      - A 12,614, B 12,550
      - A 91,447, B 91,025
+   * - r21_release_build
+     - 2326478 (clean clone)
+     - release build: revision A to GDS, every database equal to run r20's; revision B at global routing
+     - A +15.1 (flow's extraction)
+     - 0
+     - A +10.0 (flow's extraction)
+     - 0
+     - 0 router markers
+     - A 12,614
+     - A 91,447
