@@ -230,3 +230,13 @@ this table.
      - 0 router markers
      - A 12,614
      - A 91,447
+   * - r22_release_revision_b_route
+     - 2326478 (clean clone)
+     - release build: revision B's detailed routing, database equal to run r20's build; its ECO rounds and final stages not started
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - B 8 router markers (repaired by the ECO stage)
+     - n/a
+     - n/a

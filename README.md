@@ -24,9 +24,10 @@ both final databases, the kept-pin and clock comparison among them.
 The block is still **not signed off** as a release. The single
 `make signoff` from a clean clone has not been run to its end (it takes
 about 15 hours on this machine), and the placed cell count is above the
-plan's first figure. In that clone revision A has reached GDS, with every
-database equal to run r20's (run r21). `signoff/pending` lists each open
-item with its figure, and `runs/r21_release_build.rst` gives the last run.
+plan's first figure. In that clone revision A has reached GDS (run r21)
+and revision B detailed routing (run r22), with every database equal to
+run r20's. `signoff/pending` lists each open item with its figure, and
+`runs/r22_release_revision_b_route.rst` gives the last run.
 
 ## RTL freeze
 
@@ -150,14 +151,13 @@ and the own checks pass on both, but these items are open:
 - One `make signoff` from a clean clone has not run to its end. A clean
   clone of commit 2326478 ran its stages up to both revisions' global
   routing in 88 minutes (run r20), then revision A's detailed routing, ECO
-  rounds and final stages in 4 h 37 min (run r21). Every database so far
-  is identical to the one of the stage-by-stage build that passed
-  sign-off in run r20. Revision B's detailed routing and ECO rounds must
-  still run alone: 3 h 57 min, 2 h 5 min and 59 minutes (runs r17, r18 and
-  r20). With its final stages, both sign-off runs and the own checks,
-  about 8 h 30 min remain, longer than one working session here, so the
-  clone's build goes on in later sessions, each of which stops between
-  stages.
+  rounds and final stages in 4 h 37 min (run r21), and revision B's
+  detailed routing in 3 h 24 min (run r22). Every database so far is
+  identical to the one of the stage-by-stage build that passed sign-off in
+  run r20. Revision B's ECO rounds must still run alone: 2 h 5 min and
+  59 minutes (runs r18 and r20). With its final stages, both sign-off runs
+  and the own checks, about 4 h 30 min remain, so the clone's build goes
+  on in a later session, and each session stops between stages.
 - The placed cell count, 87,578 in revision A, is above the plan's first
   figure of about 48,000 (`placed_cells`).
 
