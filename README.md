@@ -88,8 +88,8 @@ The test command, which CI runs, is:
 It runs the model's checks, `signoff run signoff/dmvr.toml --only
 lock,design,bench,mutants,coverage`, the flow through global placement of
 revision A, `signoff run --early` on the placed database, and the
-floorplan and scan check. It took 1,024 s in the CI run of commit 996cc2c,
-on the machine of runs r16 to r21, with no other run beside it. Other targets:
+floorplan and scan check. It took 923 s in the CI run of commit 92a5939,
+on the machine of runs r16 to r22, with no other run beside it. Other targets:
 
 | Target | What it does |
 |---|---|
