@@ -240,3 +240,13 @@ this table.
      - B 8 router markers (repaired by the ECO stage)
      - n/a
      - n/a
+   * - r23_release_signoff
+     - 2326478 (clean clone)
+     - release build: revision B's ECO rounds and GDS, every database equal to run r20's; ``make signoff`` in the clone gives SIGNOFF PASS for each revision, own checks pass
+     - A +15.1, B +11.9
+     - 0
+     - A +10.0, B +6.8 (FF)
+     - 0
+     - 0 router markers; sign-off drc passes
+     - A 12,614, B 12,550
+     - A 91,447, B 91,025

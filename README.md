@@ -21,13 +21,13 @@ PASS with +11.9 ps and +6.8 ps. Both runs include the `frozen` check
 against revision A's routed database. The project's own checks pass on
 both final databases, the kept-pin and clock comparison among them.
 
-The block is still **not signed off** as a release. The single
-`make signoff` from a clean clone has not been run to its end (it takes
-about 15 hours on this machine), and the placed cell count is above the
-plan's first figure. In that clone revision A has reached GDS (run r21)
-and revision B detailed routing (run r22), with every database equal to
-run r20's. `signoff/pending` lists each open item with its figure, and
-`runs/r22_release_revision_b_route.rst` gives the last run.
+The block is still **not signed off** as a release, because the placed
+cell count is above the plan's first figure (`placed_cells` in
+`signoff/pending`). One `make signoff` from a clean clone of commit 2326478
+has now run to its end, in stages over four sessions (runs r20 to r23,
+15 h 11 min in all). Every database it built is identical to run r20's, both
+revisions give SIGNOFF PASS there, and the own checks pass.
+`runs/r23_release_signoff.rst` gives the last run.
 
 ## RTL freeze
 
@@ -42,7 +42,8 @@ Revision B is built from revision A's netlist of this RTL.
 ## Targets and measured results
 
 Both revisions are from run r20, by the flow of commit 2326478, on
-sign-off's extraction unless another source is named. Function,
+sign-off's extraction unless another source is named. The clean clone's
+sign-off runs of run r23 gave the same figures. Function,
 throughput, mutants and coverage are properties of the one RTL.
 
 | Target | Requirement | Revision A (r20) | Revision B (r20) | Source |
@@ -144,21 +145,22 @@ IR maps and needs matplotlib (`pip install matplotlib`).
 ## Release
 
 Release 1.0 is commit 2326478, with the run records and documents of the
-commits that follow it. It is **not signed off**. Each revision passes
-`signoff run` on databases built stage by stage from its flow (run r20),
-and the own checks pass on both, but these items are open:
+commits that follow it. It is **not signed off**, because one item is
+open:
 
-- One `make signoff` from a clean clone has not run to its end. A clean
-  clone of commit 2326478 ran its stages up to both revisions' global
-  routing in 88 minutes (run r20), then revision A's detailed routing, ECO
-  rounds and final stages in 4 h 37 min (run r21), and revision B's
-  detailed routing in 3 h 24 min (run r22). Every database so far is
-  identical to the one of the stage-by-stage build that passed sign-off in
-  run r20. Revision B's ECO rounds must still run alone: 2 h 5 min and
-  59 minutes (runs r18 and r20). With its final stages, both sign-off runs
-  and the own checks, about 4 h 30 min remain, so the clone's build goes
-  on in a later session, and each session stops between stages.
 - The placed cell count, 87,578 in revision A, is above the plan's first
   figure of about 48,000 (`placed_cells`).
+
+One `make signoff` from a clean clone of commit 2326478, with an empty
+build folder, ran to its end in runs r20 to r23. It ran in five
+invocations, stopping only between stages, 15 h 11 min in all, the last of
+which ran both sign-off runs and the own checks in 1 h 44 min. Every
+database, SPEF, netlist and GDS of both revisions is identical to the one
+of the stage-by-stage build of run r20 (SPEF and GDS apart from their
+dates). In the clone, `signoff run` gives SIGNOFF PASS for revision A and
+for revision B (29 checks passed each, with the same figures as in run
+r20), and the own checks pass, the kept-pin and clock script among them.
+Sign-off's `lock` check gave N/A in the clone, which has no locked limits
+beside it, and `signoff lock` passes in the project's checkout.
 
 `signoff run --release` was not run, because the pending list is not empty.
