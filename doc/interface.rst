@@ -154,7 +154,9 @@ Commands
 ~~~~~~~~
 
 The command queue holds 4 commands. ``cmd_ready`` is 1 while the queue has
-room. Subblocks are processed and leave every output port in the order of
+room. A command can leave the queue before its window arrives, so the block
+takes 5 commands before any window and holds at most 7 whose windows have not
+left. Subblocks are processed and leave every output port in the order of
 their commands.
 
 Reference windows
@@ -170,15 +172,17 @@ searched and one being read out.
 
 The block counts rows from the command's size. When a window's framing bits
 disagree with that count (no first-row bit on its first beat, a first-row
-bit on a later beat, or a last-row bit on any beat but the last), the block
-still takes the window by its count and adds 1 to the FRAME_ERRORS counter.
+bit on a later beat, or a last-row bit on any beat but the last; a missing
+last-row bit on the last beat alone is not counted), the block still takes
+the window by its count and adds 1 to the FRAME_ERRORS counter.
 
 Windows to motion compensation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 For each subblock the block sends the padded window of each list at the
-refined position, with the same row order, row count and framing as the
-reference window. Let mvX be the command's vector of list X and sX the
+refined position, with the same row order and row count as the reference
+window, and with the framing bits that the row count gives, whatever bits the
+reference window carried. Let mvX be the command's vector of list X and sX the
 unclipped refined vector (mv0 + dmv for list 0, mv1 - dmv for list 1, with
 dmv from the plan's *Function*). The integer shifts are
 dxX = (sX.x >> 4) - (mvX.x >> 4) and dyX = (sX.y >> 4) - (mvX.y >> 4) for
@@ -216,7 +220,7 @@ Throughput and latency
 With every port ready, the block accepts one 16x16 subblock every 64 cycles
 or faster in steady state. The first window row of a 16x16 subblock leaves
 at most 64 cycles after its last reference row was taken, with ``win_ready``
-held at 1.
+and ``tmv_ready`` held at 1.
 
 Configuration and status registers
 ----------------------------------
@@ -241,8 +245,8 @@ Offset   Name          Type  Reset    Fields
 0x008    SUBBLOCKS     RO    0        Subblocks whose last window row has left
 0x00C    ETERM         RO    0        Subblocks that ended by early termination
 0x010    STALLS        RO    0        Cycles with ``win_valid`` 1 and ``win_ready`` 0
-0x014    FRAME_ERRORS  RO    0        Reference windows whose framing disagreed with the
-                                      command's size
+0x014    FRAME_ERRORS  RO    0        Reference windows with a framing error (see
+                                      Reference windows)
 =======  ============  ====  =======  ===================================================
 
 The counters count ``clk`` cycles or events in the core domain, wrap at
@@ -273,7 +277,11 @@ STATUS.STALE.
 Resets
 ------
 
-Both clocks must run during either reset.
+Both clocks must run during either reset. Outside the resets either clock
+may stop. A crossing between the domains then waits until both clocks run: a
+CTRL write or a counter read holds ``ahb_hreadyout`` at 0, and the first
+search after a core reset waits for its copy of CTRL. The data ports need
+only ``clk``.
 
 Core reset (``rst_n``)
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -281,8 +289,9 @@ Core reset (``rst_n``)
 ``rst_n`` is synchronized into ``clk`` on both edges by a two-flop
 synchronizer followed by a register, so the core domain enters reset on the
 third ``clk`` edge after ``rst_n`` falls and leaves it on the third edge
-after ``rst_n`` rises. Every port control of the core domain changes only on
-a ``clk`` edge. While the core domain is in reset:
+after ``rst_n`` rises. ``cmd_ready`` first rises after the fourth edge, so the
+first command can be taken on the fifth. Every port control of the core
+domain changes only on a ``clk`` edge. While the core domain is in reset:
 
 - ``cmd_ready``, ``ref_ready``, ``win_valid`` and ``tmv_valid`` are 0, so no
   port transfers anything;
@@ -316,12 +325,12 @@ Fabric reset (``hresetn``)
 
 ``hresetn`` is the synchronous reset of the ``hclk`` domain, used directly, so
 the first AHB transfer after it rises is taken. While it is 0,
-``ahb_hreadyout`` is 1, ``ahb_hresp`` is 0 and CTRL returns to its reset
-value. The core domain keeps working: traffic on the data ports continues
-and the counters keep counting. When the crossing handshake leaves reset,
-the ``hclk`` domain sends a full copy of CTRL (now its reset value) to the
-core, which applies it at the next subblock boundary, so the core never
-keeps settings that a read of CTRL does not show.
+``ahb_hreadyout`` is 1, ``ahb_hresp`` is 0, and CTRL and STATUS.STALE return
+to their reset values. The core domain keeps working: traffic on the data
+ports continues and the counters keep counting. When the crossing handshake
+leaves reset, the ``hclk`` domain sends a full copy of CTRL (now its reset
+value) to the core, which applies it at the next subblock boundary, so the
+core never keeps settings that a read of CTRL does not show.
 
 The minimum length of ``hresetn`` low is 8 ``hclk`` cycles (20 ns, 22 ``clk``
 cycles). It covers the two-flop synchronization of the fabric reset into
@@ -351,8 +360,10 @@ CTRL write while a subblock is being searched        The search keeps its settin
 Counter read and counter increment in one cycle      Order free; see Reading a counter
 ``rst_n`` falls during a transfer                    The transfer completes if and only if its edge
                                                      comes before the core domain enters reset
-CTRL write or counter read while the core is in      Completes without waiting; see Core reset
-reset, or when the core reset begins during its
-wait states
+CTRL write or counter read while the core is in      Completes without waiting; see Core reset.
+reset, or when the core reset begins during its      A counter read whose wait states the reset
+wait states                                          meets returns either its snapshot, which
+                                                     clears STATUS.STALE, or 0, which sets
+                                                     STATUS.STALE. Which of the two is free.
 ``hresetn`` falls during a wait state                The transfer is abandoned, as AHB allows
 ===================================================  ================================================
