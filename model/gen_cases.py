@@ -557,6 +557,49 @@ def build_ties(source):
     return subblocks
 
 
+# Sizes and early terminations of a CTU whose 16x16 subblock 12 once sent
+# its first window row 66 cycles after its last reference row at full rate
+LATE_CTU_SIZES = [SIZE_8X16, SIZE_16X8, SIZE_16X16, SIZE_16X16, SIZE_16X16, SIZE_8X16, SIZE_16X16, SIZE_16X16,
+                  SIZE_16X16, SIZE_8X16, SIZE_16X16, SIZE_16X16, SIZE_16X16, SIZE_16X16, SIZE_16X16, SIZE_8X16]
+LATE_CTU_ETERM = (1, 4, 5, 6, 9, 14, 15)
+MIXED_CTUS = 16
+
+
+def mixed_subblock(source, size, terminate, shifted=False):
+    command = random_command(source, size, low=-256, high=255)
+    if terminate:
+        return Subblock(command, identical_windows(source, command), "identical")
+    if shifted:
+        target = source.choice(model.OFFSETS)
+        drift = (source.between(-12, 12), source.between(-12, 12))
+        return Subblock(command, textured_windows(source, command, target, drift, 3), "shifted")
+    width, height = command.width, command.height
+    rows, columns = model.luma_window_size(width, height)
+    windows = [model.Window(random_rows(source, rows, columns), *random_chroma(source, width, height))
+               for _ in range(2)]
+    return Subblock(command, windows, "noise")
+
+
+def build_mixed(source):
+    # Draw the first CTU from its own seed. Noise windows mostly refine to a
+    # whole-row shift of 0, and these samples give subblock 10 a list 1 shift
+    # of one row up, with which subblock 12 reached 66 cycles.
+    late = Source(102)
+    subblocks = [mixed_subblock(late, size, n in LATE_CTU_ETERM) for n, size in enumerate(LATE_CTU_SIZES)]
+    lengths = [len(LATE_CTU_SIZES)]
+
+    # random CTUs, half of them 16x16, two in five ending early, and half of
+    # the searched ones on shifted textures
+    for _ in range(MIXED_CTUS):
+        length = source.between(8, 24)
+        for _ in range(length):
+            size = source.choice([SIZE_16X16, SIZE_16X16, SIZE_16X8, SIZE_8X16])
+            subblocks.append(mixed_subblock(source, size, source.below(5) < 2, source.below(2) == 1))
+        lengths.append(length)
+    assign_positions(subblocks, lengths)
+    return subblocks
+
+
 # reference beats, with unused bits filled where asked
 
 def used_mask(kind, width):
@@ -777,6 +820,32 @@ def check_ties(coverage, subblocks, results):
                    sum(sorted(r.costs.values())[1] == r.costs[r.best] + 1 for r in near), 4)
 
 
+def check_mixed(coverage, subblocks, results):
+    late = len(LATE_CTU_SIZES)
+    coverage.exact("first CTU sizes", [s.command.size for s in subblocks[:late]], LATE_CTU_SIZES)
+    coverage.exact("first CTU early terminations",
+                   [n for n, r in enumerate(results[:late]) if r.early_termination], list(LATE_CTU_ETERM))
+    coverage.exact("first CTU ctu_last at", [n for n, s in enumerate(subblocks[:late]) if s.command.ctu_last], [late - 1])
+    coverage.exact("first CTU subblocks with a whole-row shift",
+                   [(n, r.luma_shift) for n, r in enumerate(results[:late]) if r.luma_shift[0][1] or r.luma_shift[1][1]],
+                   [(10, ((0, 0), (0, -1)))])
+    coverage.exact("CTUs", sum(s.command.ctu_last for s in subblocks), MIXED_CTUS + 1)
+    coverage.exact("early terminations on identical windows only",
+                   sum(r.early_termination != (s.kind == "identical") for s, r in zip(subblocks, results)), 0)
+    coverage.exact("identical windows with SAD(0, 0) of 0",
+                   sum(s.kind == "identical" and r.costs[(0, 0)] == 0 for s, r in zip(subblocks, results)),
+                   sum(s.kind == "identical" for s in subblocks))
+    for size, label in ((SIZE_16X16, "16x16"), (SIZE_16X8, "16x8"), (SIZE_8X16, "8x16")):
+        rest = [r for s, r in zip(subblocks[late:], results[late:]) if s.command.size == size]
+        coverage.need(f"random {label} ended early", sum(r.early_termination for r in rest), 8)
+        coverage.need(f"random {label} searched", sum(not r.early_termination for r in rest), 8)
+    for step in range(-2, 3):
+        coverage.need(f"random luma shift dy1 {step}", sum(r.luma_shift[1][1] == step for r in results[late:]), 3)
+    coverage.need("random 16x16 searched right after an early termination",
+                  sum(subblocks[n].command.size == SIZE_16X16 and not results[n].early_termination
+                      and results[n - 1].early_termination for n in range(late + 1, len(subblocks))), 8)
+
+
 # output
 
 def write_hex(path, values, digits):
@@ -838,6 +907,7 @@ def main():
     ctu = build_ctu(Source(0x63747531))
     small = build_small(Source(0x736D616C))
     ties = build_ties(Source(0x74696573))
+    mixed = build_mixed(Source(0x6D697864))
 
     # write them, sharing subblocks where the sets do
     plan = [
@@ -849,6 +919,7 @@ def main():
         ("ctu", ctu, model.CTRL_RESET, check_ctu, 0x04),
         ("small", small, model.CTRL_RESET, check_small, 0x05),
         ("ties", ties, model.CTRL_RESET, check_ties, 0x06),
+        ("mixed", mixed, model.CTRL_RESET, check_mixed, 0x07),
     ]
     failed = []
     for name, subblocks, ctrl, check, junk_seed in plan:
