@@ -15,6 +15,7 @@ module dmvr_tb;
   localparam int ERROR_LIMIT = 20;
   localparam int HOLD_EXTRA_LIMIT = 300;
   localparam int STALL_DETECT_CYCLES = 400;
+  localparam int LATENCY_LIMIT = 64;
 
   // reset lengths and fabric clock placement
   localparam int CORE_RESET_CYCLES = 32;
@@ -161,6 +162,11 @@ module dmvr_tb;
     finishing = 1'b1;
     $display("%s: %0d clk cycles, %0d subblocks, %0d window beats and %0d refined pairs checked, %0d core resets",
              test_name, cycle, total_subblocks, total_window_beats, total_tmv, core_resets);
+    if (latency_count > 0) begin
+      $display("window latency at most %0d cycles on %0d 16x16 subblocks, judged against %0d", latency_max, latency_count, LATENCY_LIMIT);
+    end else begin
+      $display("window latency not judged: no 16x16 window left with win_ready and tmv_ready at 1 since its stream started");
+    end
     $display("FIGURE cycles %0d", cycle);
     if (error_count == 0) begin
       $display("BENCH PASS");
@@ -353,6 +359,8 @@ module dmvr_tb;
   int                   st_luma_dy [MAX_SUBBLOCKS][2][2];
   int                   st_chroma_dy [MAX_SUBBLOCKS][2][2];
   int                   st_choice [MAX_SUBBLOCKS];
+  string                st_set [MAX_SUBBLOCKS];
+  int                   st_set_index [MAX_SUBBLOCKS];
   logic [BEAT_BITS-1:0] st_ref [MAX_BEATS];
   logic [BEAT_BITS-1:0] st_win [MAX_BEATS];
   int                   st_subblock_of [MAX_BEATS];
@@ -402,6 +410,8 @@ module dmvr_tb;
         return;
       end
       st_cmd[st_n] = lib_cmd[sb];
+      st_set[st_n] = lib_name;
+      st_set_index[st_n] = sb;
       st_mv[st_n] = lib_mv[sb];
       st_tmv[st_n] = lib_tmv[sb];
       st_meta[st_n] = lib_meta[sb];
@@ -652,7 +662,15 @@ module dmvr_tb;
 
   longint cmd_cycle [MAX_SUBBLOCKS];
   longint ref_cycle [MAX_BEATS];
-  int     latency_max = -1000;
+
+  // Window latency is judged only while win_ready and tmv_ready have stayed
+  // at 1 since the stream started. The block cannot see a later stall, so a
+  // window that leaves before one is held to the bound as well.
+  bit     ready_held = 1'b0;
+  int     stream_16x16 = 0;
+  int     stream_latency_max = -1;
+  int     stream_latency_count = 0;
+  int     latency_max = -1;
   int     latency_count = 0;
 
   // reference hold state
@@ -786,15 +804,17 @@ module dmvr_tb;
                          row, sb, need, ref_before - st_first[sb] < 0 ? 0 : ref_before - st_first[sb]));
         end
       end
-      if (row == 0) begin
-        if (st_cmd[sb][CMD_SIZE_LSB +: 2] == SIZE_16X16) begin
-          // a window may start before its last rows arrive; that counts as 0
-          latency = ref_before >= st_first[sb] + st_beats[sb] ? int'(cycle - ref_cycle[st_first[sb] + st_beats[sb] - 1]) : 0;
-          latency_count++;
-          if (latency > latency_max) begin
-            latency_max = latency;
-          end
+      if (row == 0 && st_cmd[sb][CMD_SIZE_LSB +: 2] == SIZE_16X16 && ready_held) begin
+        // a window may start before its last rows arrive; that counts as 0
+        latency = ref_before >= st_first[sb] + st_beats[sb] ? int'(cycle - ref_cycle[st_first[sb] + st_beats[sb] - 1]) : 0;
+        if (latency > LATENCY_LIMIT) begin
+          fail($sformatf("window latency: 16x16 subblock %0d of vector set %s (stream subblock %0d) sent its first window row %0d cycles after its last reference row was taken, over %0d",
+                         st_set_index[sb], st_set[sb], sb, latency, LATENCY_LIMIT));
         end
+        stream_latency_count++;
+        latency_count++;
+        if (latency > stream_latency_max) stream_latency_max = latency;
+        if (latency > latency_max) latency_max = latency;
       end
       win_count++;
       total_window_beats++;
@@ -934,6 +954,13 @@ module dmvr_tb;
     win_stalled = 1'b0;
     tmv_stalled = 1'b0;
     mv_reported = -1;
+    ready_held = 1'b1;
+    stream_latency_max = -1;
+    stream_latency_count = 0;
+    stream_16x16 = 0;
+    for (int sb = 0; sb < st_n; sb++) begin
+      stream_16x16 += int'(st_cmd[sb][CMD_SIZE_LSB +: 2] == SIZE_16X16);
+    end
     stream_live = 1'b1;
     restart_ack++;
   endfunction
@@ -991,6 +1018,10 @@ module dmvr_tb;
       end
       ref_count++;
       moved = 1'b1;
+    end
+
+    if (!win_ready || !tmv_ready) begin
+      ready_held = 1'b0;
     end
 
     // outputs, judged only once reset has acted
@@ -1322,6 +1353,10 @@ module dmvr_tb;
     end
     wait_clk(40);
     $display("%s: %0d subblocks checked (%0d window beats, %0d refined pairs)", what, st_n, st_b, st_n);
+    if (stream_latency_count > 0) begin
+      $display("%s: window latency at most %0d cycles on %0d of %0d 16x16 subblocks, judged with win_ready and tmv_ready at 1",
+               what, stream_latency_max, stream_latency_count, stream_16x16);
+    end
   endtask
 
   task automatic stream_stop();
@@ -1373,7 +1408,7 @@ module dmvr_tb;
   task automatic run_workload();
     real interval;
     int skip_first, skip_last, last;
-    cycle_budget = 20000;
+    cycle_budget = 30000;
     all_ports_ready();
     run_set("workload", 32'h3);
     for (int sb = 0; sb < lib_n; sb++) begin
@@ -1391,10 +1426,26 @@ module dmvr_tb;
     interval = real'(cmd_cycle[last] - cmd_cycle[skip_first]) / real'(last - skip_first);
     $display("workload: commands %0d to %0d accepted %0d cycles apart on average", skip_first, last, int'(interval));
     $display("FIGURE subblock_cycles %0.2f", interval);
-    $display("FIGURE window_latency_cycles %0d", latency_max);
-    if (latency_count != st_n) fail($sformatf("window latency measured on %0d of %0d subblocks", latency_count, st_n));
     if (interval > 64.0) fail($sformatf("one 16x16 subblock every %0.2f cycles, over 64", interval));
-    if (latency_max > 64) fail($sformatf("window latency of %0d cycles, over 64", latency_max));
+    latency_judged_expect("workload");
+
+    // mixed sizes and early terminations at the reset setting, at full rate
+    run_set("mixed", 32'h3);
+    $display("mixed: %0d subblocks, %0d of them 16x16, %0d end early", lib_n, stream_16x16, lib_eterm_count());
+    if (lib_eterm_count() == 0 || stream_16x16 == 0) fatal("vector set mixed holds no early termination or no 16x16 subblock");
+    wait_drained("mixed");
+    if (mirror_eterm != lib_eterm_count()) fail("bench ETERM count differs from the mixed set");
+    counters_expect("after the mixed set");
+    latency_judged_expect("mixed");
+    $display("FIGURE window_latency_cycles %0d", latency_max);
+  endtask
+
+  // Every 16x16 window of a full-rate stream must have been judged
+  task automatic latency_judged_expect(input string what);
+    if (stream_latency_count != stream_16x16) begin
+      fail($sformatf("%s: window latency judged on %0d of %0d 16x16 subblocks, win_ready or tmv_ready fell", what,
+                     stream_latency_count, stream_16x16));
+    end
   endtask
 
   task automatic run_sizes();
