@@ -244,7 +244,8 @@ column shift in one cycle, run r11 missed setup by 78 ps. The shift stage
 clamps the columns and writes the row into the list's 4-row FIFO. A row
 holds its FIFO room from its request on, so with four stages in flight a
 list reads four rows in five cycles, and a 34-row window in about 43. The
-workload run measures 59 cycles of window latency against the limit of 64.
+fully searched 16x16 subblocks of the workload set measure 59 cycles of
+window latency against the limit of 64.
 
 Floorplan
 ---------
@@ -619,6 +620,15 @@ on every port, AHB access, each reset alone and both together, a reset in
 each cycle of a transfer between the clocks, CTU marks that arrive late,
 and random traffic. The sign-off command also runs it on the synthesized
 and the final netlists.
+
+The window latency bound of the interface guide is checked on every 16x16
+subblock whose window leaves while ``win_ready`` and ``tmv_ready`` have
+stayed at 1 since its stream started, in every run. The workload run
+measures the throughput on the fully searched 16x16 set, then streams the
+``mixed`` set at full rate with the reset setting of CTRL. That set holds a
+CTU of mixed sizes with seven early terminations, followed by 16 random CTUs
+of mixed sizes in which two subblocks in five end early. The latency figure
+is the worst over both streams.
 
 Mutants and coverage
 ~~~~~~~~~~~~~~~~~~~~
