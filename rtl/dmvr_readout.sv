@@ -36,7 +36,11 @@ module dmvr_readout
   output logic                                       event_stall
 );
 
+  // A row holds room from its request to its pop, five cycles in all. The
+  // pick register keeps its row while the FIFO is full, so the FIFO and the
+  // pick register give the five rows of room that one row per cycle needs.
   localparam int FIFO_ROWS = 4;
+  localparam int ROOM_ROWS = FIFO_ROWS + 1;
 
   // last row of each component for H = 16 and H = 8
   localparam logic [4:0] LUMA_LAST_TALL = 5'd22;
@@ -149,6 +153,7 @@ module dmvr_readout
     logic                                         mouth_last;
     logic                                         mouth_chroma;
     logic                                         pick_valid;
+    logic                                         fifo_write;
     logic                                         pick_first;
     logic                                         pick_last;
     logic                                         pick_chroma;
@@ -182,11 +187,11 @@ module dmvr_readout
     assign request_valid = window_select[x] != '0;
     assign granted = request_valid && (window_select[x][3:0] & search_select[x]) == '0;
 
-    // Ask for the next row once it is written and the FIFO has room.
-    // Rows in the request, read, mouth and pick stages hold FIFO room too,
+    // Ask for the next row once it is written and there is room.
+    // Rows in the request, read, mouth and pick stages hold room too,
     // and a row leaving this cycle frees one.
     assign reserved = 4'(count) + 4'(request_valid) + 4'(read_valid) + 4'(mouth_valid) + 4'(pick_valid);
-    assign ask = fetching && (!request_valid || granted) && reserved < 4'(FIFO_ROWS) + 4'(pop) && written_rows_late[slot][x] > source_beat;
+    assign ask = fetching && (!request_valid || granted) && reserved < 4'(ROOM_ROWS) + 4'(pop) && written_rows_late[slot][x] > source_beat;
 
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -263,18 +268,16 @@ module dmvr_readout
 
     // Register the picked row beside the FIFO. The channel mouths span the
     // die, so the row's wire and the column shift take a cycle each.
+    // The row waits here while the FIFO is full. No row reaches the mouth
+    // then, because the FIFO and the pick register hold all the room.
+    assign fifo_write = pick_valid && count != 3'(FIFO_ROWS);
+
     always_ff @(posedge clk) begin
       if (reset) begin
         pick_valid <= 1'b0;
       end else begin
-        pick_valid <= mouth_valid;
+        pick_valid <= mouth_valid || (pick_valid && !fifo_write);
       end
-    end
-
-    always_ff @(posedge clk) begin
-      pick_first <= mouth_first;
-      pick_last <= mouth_last;
-      pick_chroma <= mouth_chroma;
     end
 
     dmvr_clock_gate u_pick_gate (
@@ -286,6 +289,9 @@ module dmvr_readout
 
     always_ff @(posedge pick_clk) begin
       picked <= source_samples;
+      pick_first <= mouth_first;
+      pick_last <= mouth_last;
+      pick_chroma <= mouth_chroma;
     end
 
     assign padded = {{2{SAMPLE_BITS'(0)}}, picked, {2{SAMPLE_BITS'(0)}}};
@@ -338,7 +344,7 @@ module dmvr_readout
 
       dmvr_clock_gate u_entry_gate (
         .clk         (clk),
-        .enable      ((pick_valid && write_pointer == 2'(i)) || reset),
+        .enable      ((fifo_write && write_pointer == 2'(i)) || reset),
         .test_enable (scan_en),
         .gated_clk   (entry_clk)
       );
@@ -364,7 +370,7 @@ module dmvr_readout
       end
     end
 
-    assign count_next[x] = count + 3'(pick_valid) - 3'(pop);
+    assign count_next[x] = count + 3'(fifo_write) - 3'(pop);
 
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -372,7 +378,7 @@ module dmvr_readout
         write_pointer <= '0;
       end else begin
         count <= count_next[x];
-        if (pick_valid) begin
+        if (fifo_write) begin
           write_pointer <= write_pointer + 2'd1;
         end
       end

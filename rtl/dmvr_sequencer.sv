@@ -204,7 +204,7 @@ module dmvr_sequencer
 
   // Open a window slot for the queue head.
   // The credit holds the next window back until the current search is
-  // nearly done, so windows never queue inside the block.
+  // nearly done, and at most three windows are in flight.
   assign credit = !search_valid || rows_left <= FETCH_LEAD;
   assign fetch_open = cmd_valid && !head_fetched && !fetch_busy && in_flight != MAX_IN_FLIGHT && credit;
 
