@@ -166,9 +166,10 @@ The reference cache sends one window for each command, in command order, and
 may offer a window before its command has been accepted. ``ref_ready`` is 0
 until the window's command has been accepted and the block has room for it.
 The block starts taking the window of subblock n+1 only when the search of
-subblock n has at most 20 cycles left, so windows do not queue inside the
-block. Up to three subblocks are in flight: one being fetched, one being
-searched and one being read out.
+subblock n has at most 20 cycles left. Up to three subblocks are in flight,
+such as one being fetched, one being searched and one being read out. After
+an early termination a searched window can wait for the read-out of the one
+before it.
 
 The block counts rows from the command's size. When a window's framing bits
 disagree with that count (no first-row bit on its first beat, a first-row

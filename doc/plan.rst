@@ -241,11 +241,26 @@ read, the channel mouth, the pick and the shift. The pick stage registers
 the row chosen from the list's six banks beside the read-out, because the
 channel mouths span the die. With the bank select, the row's wire and the
 column shift in one cycle, run r11 missed setup by 78 ps. The shift stage
-clamps the columns and writes the row into the list's 4-row FIFO. A row
-holds its FIFO room from its request on, so with four stages in flight a
-list reads four rows in five cycles, and a 34-row window in about 43. The
-fully searched 16x16 subblocks of the workload set measure 59 cycles of
-window latency against the limit of 64.
+clamps the columns and writes the row into the list's 4-row FIFO.
+
+A row holds room from its request until its beat leaves, which takes five
+cycles with ``win_ready`` at 1, so each list needs five rows of room to read
+one row per cycle. The FIFO gives four, and the pick register gives the
+fifth, because it keeps its row while the FIFO is full. A row never reaches
+the pick register while it waits, since the five rows of room are then all
+taken. A window of 34 rows leaves in about 34 cycles when no search read
+holds its banks, and the next window's first row follows about 8 cycles
+after the last row of the one before, because the read-out takes a subblock
+only once the previous window has left.
+
+The fetch credit keeps at most three windows in flight, so after early
+terminations a window can wait for the read-out of the two before it. With
+their banks free of search reads those two take about 2 x (34 + 8) = 84
+cycles, against the 34 cycles of the window's own fetch and the 7 from the
+read-out's start to its first row, which puts a 16x16 subblock's window
+latency at about 84 + 7 - 34 = 57 cycles, under the limit of 64. The
+workload run measures 51 cycles over the fully searched 16x16 set and the
+mixed set, and 50 on the fully searched set alone (run r24).
 
 Floorplan
 ---------
@@ -633,13 +648,12 @@ is the worst over both streams.
 Mutants and coverage
 ~~~~~~~~~~~~~~~~~~~~
 
-The bench catches 28 of 30 mutants over all modules and 19 of 20 in control
-logic (``make ci`` at commit e767442). A control mutant that forced one
-slot's written-row counter to 32 or more had survived the draw before, and
-the backpressure run now holds the reference stream in every slot to catch
-it. The survivors below change nothing that the ports can show, so no
-test can catch them. The third row comes from an earlier draw and is no
-longer drawn:
+The bench catches 27 of 30 mutants over all modules and 19 of 20 in control
+logic (the sign-off command's mutants check in run r24). A control mutant
+that forced one slot's written-row counter to 32 or more had survived the
+draw before, and the backpressure run now holds the reference stream in
+every slot to catch it. The four survivors below change nothing that the ports can show, so
+no test can catch them:
 
 =================================================  ===================================================
 Survivor                                           Why no port shows it
