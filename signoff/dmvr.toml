@@ -29,6 +29,12 @@ model = ["rtl/models/fakeram7_64x256.sv"]
 name = "fakeram7_128x64"
 model = ["rtl/models/fakeram7_128x64.sv"]
 
+# Power from the fully searched 16x16 set of the workload run, ahead of its
+# mixed set with early terminations
+[power]
+workload = "test=workload"
+to_ns = "workload_end_ns"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]

@@ -1429,6 +1429,9 @@ module dmvr_tb;
     if (interval > 64.0) fail($sformatf("one 16x16 subblock every %0.2f cycles, over 64", interval));
     latency_judged_expect("workload");
 
+    // Mark the end of the fully searched set, which alone gives the activity for power
+    $display("FIGURE workload_end_ns %0.1f", $realtime);
+
     // mixed sizes and early terminations at the reset setting, at full rate
     run_set("mixed", 32'h3);
     $display("mixed: %0d subblocks, %0d of them 16x16, %0d end early", lib_n, stream_16x16, lib_eterm_count());
