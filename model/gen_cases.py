@@ -557,8 +557,9 @@ def build_ties(source):
     return subblocks
 
 
-# Sizes and early terminations of a CTU whose 16x16 subblock 12 once sent
-# its first window row 66 cycles after its last reference row at full rate
+# Sizes and early terminations of a CTU whose 16x16 subblock 12 waits
+# behind two read-outs at full rate, the case that needs a read-out of one
+# row per cycle to meet the window latency bound
 LATE_CTU_SIZES = [SIZE_8X16, SIZE_16X8, SIZE_16X16, SIZE_16X16, SIZE_16X16, SIZE_8X16, SIZE_16X16, SIZE_16X16,
                   SIZE_16X16, SIZE_8X16, SIZE_16X16, SIZE_16X16, SIZE_16X16, SIZE_16X16, SIZE_16X16, SIZE_8X16]
 LATE_CTU_ETERM = (1, 4, 5, 6, 9, 14, 15)
@@ -582,8 +583,8 @@ def mixed_subblock(source, size, terminate, shifted=False):
 
 def build_mixed(source):
     # Draw the first CTU from its own seed. Noise windows mostly refine to a
-    # whole-row shift of 0, and these samples give subblock 10 a list 1 shift
-    # of one row up, with which subblock 12 reached 66 cycles.
+    # whole-row shift of 0, and these samples give subblock 10 the list 1
+    # shift of one row up that delays subblock 12 the most.
     late = Source(102)
     subblocks = [mixed_subblock(late, size, n in LATE_CTU_ETERM) for n, size in enumerate(LATE_CTU_SIZES)]
     lengths = [len(LATE_CTU_SIZES)]
