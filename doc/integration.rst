@@ -23,6 +23,12 @@ The block is not signed off as a release, and the project's README lists
 what is open. Figures that are still missing are shown as not yet
 measured.
 
+Run r20 is a build of release 1.0 (commit 2326478). The read-out change of
+commit 003b122 moves no port, pin, outline or budget, so the pin map, the
+outlines and the budgets below hold for the current RTL too. Its timing,
+clock and IR figures are those of release 1.0 until the layout of run r24
+passes sign-off.
+
 Outlines
 --------
 
