@@ -250,3 +250,13 @@ this table.
      - 0 router markers; sign-off drc passes
      - A 12,614, B 12,550
      - A 91,447, B 91,025
+   * - r24_read_out_rate
+     - 003b122 (read-out mend), flow of 2326478
+     - revision A to GDS after both ECO rounds, SIGNOFF PASS and own checks; revision B at global routing
+     - A +21.3; B +0.1 (global-route estimate)
+     - 0
+     - A +10.0 (FF); B +9.4 (estimate)
+     - 0
+     - A 0 router markers after the ECO stage (1 after detailed routing); sign-off drc passes
+     - A 12,607.9; B 12,511.0 (global route)
+     - A 91,458; B 90,791 (global route)

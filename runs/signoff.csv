@@ -1,20 +1,21 @@
 name,figure,value
-dmvr-a,bench_cycles,2911
-dmvr-a,bench_subblock_cycles,53.83
-dmvr-a,bench_window_latency_cycles,59
-dmvr-a,cell_area_um2,12501.1
+dmvr-a,bench_cycles,15021
+dmvr-a,bench_subblock_cycles,53
+dmvr-a,bench_window_latency_cycles,51
+dmvr-a,bench_workload_end_ns,2508.9
+dmvr-a,cell_area_um2,12495.1
 dmvr-a,core_area_um2,46757.2
 dmvr-a,die_area_um2,47709
 dmvr-a,excepted_endpoints,317
 dmvr-a,exceptions,19
-dmvr-a,hold_slack_ns,0.010004
+dmvr-a,hold_slack_ns,0.010001
 dmvr-a,max_delays_ns,13.409
 dmvr-a,period_ns,0.909
-dmvr-a,power_mw,102.413
-dmvr-a,setup_slack_ns,0.015091
-dmvr-a,synth_cells,72956
-dmvr-a,timed_endpoints,56725
-dmvr-a,wire_length_um,886432
+dmvr-a,power_mw,104.298
+dmvr-a,setup_slack_ns,0.021292
+dmvr-a,synth_cells,72891
+dmvr-a,timed_endpoints,56763
+dmvr-a,wire_length_um,897337
 dmvr-b,bench_cycles,2911
 dmvr-b,bench_subblock_cycles,53.83
 dmvr-b,bench_window_latency_cycles,59

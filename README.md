@@ -9,50 +9,88 @@ luma and chroma windows at the refined position to motion compensation. It
 is one flat block, `dmvr`, in ASAP7 at 1.1 GHz, with 14 SRAM macros, built in
 two outlines (revision A, and a shorter revision B) from one frozen netlist.
 
-![Revision A after its ECO rounds in the 44% outline (run r20)](runs/r20_route.png)
+![Revision A of the current RTL after its ECO rounds in the 44% outline (run r24)](runs/r24_route.png)
 
-Both revisions pass `signoff run` on their final databases, from the flow
-of commit 2326478. In run r20 each revision went from its routed and
-repaired database through a second ECO round that repairs hold alone, then
-to GDS. A whole `signoff run -D rev=a` gives SIGNOFF PASS (29 checks
-passed, the rest not applicable), with +15.1 ps of setup slack at SS and
-+10.0 ps of hold slack at FF, and `signoff run -D rev=b` gives SIGNOFF
-PASS with +11.9 ps and +6.8 ps. Both runs include the `frozen` check
-against revision A's routed database. The project's own checks pass on
-both final databases, the kept-pin and clock comparison among them.
+The RTL at this commit reads one window row per cycle and list in the
+read-out (commit 003b122). Release 1.0 read four rows in five cycles, so at
+full rate with early terminations a 16x16 subblock's first window row could
+leave 66 cycles after its last reference row, over the limit of 64. The
+bench now holds every full-rate stream to that limit and passes: the
+workload run gives 51 cycles of window latency and 53.00 cycles per 16x16
+subblock (run r24).
 
-The block is still **not signed off** as a release, because the placed
-cell count is above the plan's first figure (`placed_cells` in
-`signoff/pending`). One `make signoff` from a clean clone of commit 2326478
-has now run to its end, in stages over four sessions (runs r20 to r23,
-15 h 11 min in all). Every database it built is identical to run r20's, both
-revisions give SIGNOFF PASS there, and the own checks pass.
-`runs/r23_release_signoff.rst` gives the last run.
+The mended RTL is **not signed off** yet. In run r24 revision A went
+through both ECO rounds to GDS, and a whole `signoff run -D rev=a` on
+its final database gives SIGNOFF PASS (29 checks passed, the rest not
+applicable, with the `frozen` check against its routed database), with
++21.3 ps of setup slack at SS and +10.0 ps of hold slack at FF. Its own
+checks pass: utilization 45.67%, SLVT 0.38%, the clock tree at every mode
+and corner (at most 331.5 ps of insertion and 73.0 ps of skew, at SS),
+scan shift through all 16 chains, and the four-state reset. Revision B
+went through global routing with no overflow (+0.1 ps of setup slack on
+the estimate). Its detailed routing, ECO rounds, GDS and sign-off with the
+`frozen` check, the kept-pin comparison and the hand-off views of both
+revisions have not run on this RTL.
 
-## RTL freeze
+Release 1.0 (commit 2326478) is the last design that passed `signoff run`
+in both outlines, with the read-out of the old RTL. Its figures in the last
+table below are from run r20.
+
+## RTL changes after the freeze
 
 The RTL was frozen at commit 71a43d1. From there on, an RTL change needs a
-reason from a report, a review or a failing test. One change followed:
-commit 0fcd3c3 registers the picked window row beside the read-out's FIFO,
-for run r11's setup miss. The bench, mutants, coverage, equivalence, the
-RTL match and gate-level simulation passed on it in the sign-off runs of
-r15, r18, r19 and r20.
-Revision B is built from revision A's netlist of this RTL.
+reason from a report, a review or a failing test. Two changes followed:
+
+| Commit | Change | Reason |
+|---|---|---|
+| 0fcd3c3 | registers the picked window row beside the read-out's FIFO | run r11's setup miss |
+| 003b122 | the pick register keeps its row while the FIFO is full, so that five rows of room let each list read one row per cycle | the bench's window latency check in the mixed set (66 cycles at commit 8cc80e2) |
+
+The second change adds no register, and the synthesized netlist has 73,148
+cells and 9,946.3 um2 against 73,213 cells and 9,952.0 um2 before it (run
+r24). Revision B is built from revision A's netlist of the current RTL.
+No ECO script or patch belongs to release 1.0's layout alone. The ECO
+rounds are stages of the flow and run again on the mended RTL.
 
 ## Targets and measured results
 
-Both revisions are from run r20, by the flow of commit 2326478, on
-sign-off's extraction unless another source is named. The clean clone's
-sign-off runs of run r23 gave the same figures. Function,
-throughput, mutants and coverage are properties of the one RTL.
+Function, throughput, mutants and coverage are properties of the RTL. The
+figures below are those of this commit's RTL, from the sign-off command's
+bench, mutants and coverage checks in run r24.
+
+| Target | Requirement | RTL of this commit (r24) | Source |
+|---|---|---|---|
+| Function | bit-exact to the standard's DMVR rules | the bench passes all 12 runs on the RTL, and on revision A's synthesized and final netlists from random starts | sign-off bench, gatesim |
+| Throughput | one 16x16 subblock every 64 cycles | 53.00 cycles, fully searched 16x16 set | sign-off bench |
+| Window latency | first window row within 64 cycles of the last reference row, `win_ready` and `tmv_ready` at 1 | 51 cycles, worst over the fully searched 16x16 set (50) and the mixed set | sign-off bench |
+| Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 19 of 20 (90.0% and 95.0%); 4 survivors, listed in the plan | sign-off mutants |
+| Coverage | 90% of lines and branches | 99.7% and 99.1% | sign-off coverage |
+
+Revision A of this commit, from its whole sign-off run and its own checks
+in run r24, on sign-off's extraction:
+
+| Target | Requirement | Revision A (r24) | Source |
+|---|---|---|---|
+| Equivalence, frozen netlist | final netlist equal to the synthesized one and the RTL, logic and pin order of the routed database kept | proved (5 of 39,855 RTL points by 20,000 random cycles), frozen passes | sign-off equiv, rtl and frozen |
+| Core clock setup | 909 ps at SS, 0.63 V, 100 C, 5% OCV | +21.3 ps | sign-off slack |
+| Hold | at SS, TT and FF, both modes | +10.0 ps (FF), +14.7 ps (TT), +23.7 ps (SS) | sign-off slack |
+| Clock tree, `clk` | insertion at most 350 ps, skew at most 80 ps | SS 331.5 / 73.0 ps, TT 270.7 / 67.8, FF 239.7 / 65.4 | scripts/clock_tree.tcl |
+| Clock tree, `hclk` | the same | at most 73.8 / 2.3 ps | scripts/clock_tree.tcl |
+| SLVT | at most 25% of cells | 0.38% | scripts/slvt_share.tcl |
+| Utilization | 44% for A | 45.67%, in the outline of release 1.0 | scripts/utilization.tcl |
+| IR drop | at most 2.5% per rail | VDD 1.22%, VSS 1.30% (estimated SRAM power) | sign-off ir |
+| DRC, LVS | clean | no marker of a rule that stock blocks keep (99 of 494 windows); LVS passes (traced) | sign-off drc and lvs |
+| Scan, reset | chains shift, no unknown control output | 16 chains, 11,919 flops shift; reset passes | scripts/scan_shift.py, scripts/reset_x.py |
+| Cells | about 95,000 placed (the plan's planned size) | 72,891 at synthesis, 87,589 routed (taps and fill left out) | sign-off size, scripts/slvt_share.tcl |
+| Power | | 104.3 mW (the fully searched workload set, TT) | sign-off power |
+
+The layout figures below are those of release 1.0 (commit 2326478), whose
+read-out is the one before commit 003b122. Both revisions are from run r20
+on sign-off's extraction unless another source is named, and the clean
+clone's sign-off runs of run r23 gave the same figures.
 
 | Target | Requirement | Revision A (r20) | Revision B (r20) | Source |
 |---|---|---|---|---|
-| Function | bit-exact to the standard's DMVR rules | the bench passes all runs on the RTL, and on the synthesized and final netlists from random starts | the same, on B's final netlist | sign-off bench, gatesim |
-| Throughput | one 16x16 subblock every 64 cycles | 53.8 cycles | same RTL | sign-off bench |
-| Window latency | first window row within 64 cycles of the last reference row | 59 cycles | same RTL | sign-off bench |
-| Mutants | 26 of 30 and 14 of 20 caught | passed (93.3% and 95.0%); 3 survivors, listed in the plan | same RTL | sign-off mutants |
-| Coverage | 90% of lines and branches | passed | passed | sign-off coverage |
 | Equivalence | final netlist equal to the synthesized one and the RTL | proved (5 of 39,855 RTL points by 20,000 random cycles) | the same | sign-off equiv and rtl |
 | Frozen netlist | A and B keep the logic and pin order of A's routed database | passed | passed, against A's final database of run r20 | sign-off frozen |
 | Core clock setup | 909 ps at SS, 0.63 V, 100 C, 5% OCV | +15.1 ps | +11.9 ps | sign-off slack |
@@ -69,7 +107,7 @@ throughput, mutants and coverage are properties of the one RTL.
 | DRC, LVS | clean | no marker of a rule that stock blocks keep (99 of 494 windows); LVS passes (traced, no device deck in the kit) | the same (94 of 468 windows) | sign-off drc and lvs |
 | Scan | full scan, chains shift | 16 chains, 11,919 flops shift | the same | scripts/scan_shift.py |
 | Reset | no unknown control output after reset | passes | same netlist | scripts/reset_x.py |
-| Cells | about 48,000 placed (corrected to about 95,000) | 72,956 at synthesis, 87,578 routed (taps and fill left out) | 87,393 routed (the SLVT script's count) | scripts/slvt_share.tcl |
+| Cells | about 95,000 placed (the plan's planned size) | 72,956 at synthesis, 87,578 routed (taps and fill left out) | 87,393 routed (the SLVT script's count) | scripts/slvt_share.tcl |
 | Power | | 102.41 mW (sign-off's workload, TT) | 102.39 mW (sign-off's workload, TT) | sign-off power |
 
 ## What you need
@@ -89,8 +127,9 @@ The test command, which CI runs, is:
 It runs the model's checks, `signoff run signoff/dmvr.toml --only
 lock,design,bench,mutants,coverage`, the flow through global placement of
 revision A, `signoff run --early` on the placed database, and the
-floorplan and scan check. It took 923 s in the CI run of commit 92a5939,
-on the machine of runs r16 to r22, with no other run beside it. Other targets:
+floorplan and scan check. It took 815 s on a clean clone of commit c191cf9
+with an empty home folder, on the machine of run r24, while revision A's
+ECO stage ran beside it. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -110,27 +149,19 @@ on the machine of runs r16 to r22, with no other run beside it. Other targets:
 Build results go to `build/`. Each stage is redone only when the content of
 its inputs changes: its stamp lists the common settings (`flow/dmvr/setup.tcl`),
 the settings of its own stage (`flow/dmvr/settings/`) and, from placement on,
-the wire estimate (`flow/dmvr/parasitics.tcl`). Synthesis to global routing
-takes 78 minutes for revision A with revision B built beside it, and
-revision B's stages end 27 minutes later (run r16). Detailed routing stops
-after 30 passes and took 1 h 58 min on 8 threads at a peak of 32.3 GB, the
-ECO stage 50 minutes on 14 threads (three routing attempts), and a full
-`signoff run` about 17 minutes (run r15). Only one detailed routing fits in
-47 GB at a time. Run r16 was made on a machine about half as fast per core
-(synthesis 252 s against 130 s), on which revision B's first routing pass
-took 48.7 minutes at 8 threads and 28.3 at 14, so the flow now routes at
-14 threads. On that machine revision B's detailed routing took 3 h 57 min
-at a peak of 33.5 GB (run r17). In run r18 its ECO stage took 2 h 5 min,
-of which 1 h 26 min was the routing attempt that ended with no marker,
-and revision A's detailed routing took 2 h 27 min at a peak of 33.7 GB.
-A whole `signoff run` of revision B took 27 minutes there. In run r19
-revision A's ECO stage took 80 minutes (three routing attempts, the last
-one 37 minutes at a peak of 34.9 GB), and a whole `signoff run` of
-revision A 30 minutes. In run r20 the second, hold-only ECO round took
-59 minutes for revision B (three routing attempts, two of them stopped
-after about 14 minutes each) and 35 minutes for revision A (one attempt).
-Each attempt's first two passes sweep the whole die and take about
-9 minutes each, however few nets are open. `scripts/drop_map.py` draws sign-off's
+the wire estimate (`flow/dmvr/parasitics.tcl`). On the machine of run r24,
+synthesis took 82 s, revision A's stages to global routing 27 minutes with
+revision B's beside them, and revision A's detailed routing 1 h 41 min at
+14 threads and a peak of 33.8 GB (30 passes, 1 marker left for the ECO
+stage). Its ECO stage took 68 minutes for the timing round and 54 for the
+hold round, of which 46 minutes went to five routing attempts that stopped
+on SRAM pins without an access point. Only one detailed routing fits in 47 GB at a time. On the
+machine of runs r16 to r23, about a third as fast per core, revision A's
+stages to global routing took 78 minutes, revision B's detailed routing
+3 h 57 min (run r17), its ECO stage 2 h 5 min (run r18) and a whole
+`signoff run` 27 to 30 minutes. Each ECO routing attempt's first two passes
+sweep the whole die, however few nets are open.
+`scripts/drop_map.py` draws sign-off's
 IR maps and needs matplotlib (`pip install matplotlib`).
 `make REV=a signoff-run RECORD=1` writes the run's figures to
 `runs/signoff.csv`, which is committed.
@@ -145,22 +176,28 @@ IR maps and needs matplotlib (`pip install matplotlib`).
 ## Release
 
 Release 1.0 is commit 2326478, with the run records and documents of the
-commits that follow it. It is **not signed off**, because one item is
-open:
-
-- The placed cell count, 87,578 in revision A, is above the plan's first
-  figure of about 48,000 (`placed_cells`).
-
-One `make signoff` from a clean clone of commit 2326478, with an empty
-build folder, ran to its end in runs r20 to r23. It ran in five
-invocations, stopping only between stages, 15 h 11 min in all, the last of
-which ran both sign-off runs and the own checks in 1 h 44 min. Every
-database, SPEF, netlist and GDS of both revisions is identical to the one
-of the stage-by-stage build of run r20 (SPEF and GDS apart from their
-dates). In the clone, `signoff run` gives SIGNOFF PASS for revision A and
-for revision B (29 checks passed each, with the same figures as in run
-r20), and the own checks pass, the kept-pin and clock script among them.
+commits that follow it. One `make signoff` from a clean clone of that
+commit, with an empty build folder, ran to its end in runs r20 to r23 (five
+invocations, 15 h 11 min in all). Every database, SPEF, netlist and GDS of
+both revisions is identical to the one of the stage-by-stage build of run
+r20 (SPEF and GDS apart from their dates). In the clone, `signoff run`
+gives SIGNOFF PASS for revision A and for revision B (29 checks passed
+each), and the own checks pass, the kept-pin and clock script among them.
 Sign-off's `lock` check gave N/A in the clone, which has no locked limits
 beside it, and `signoff lock` passes in the project's checkout.
 
-`signoff run --release` was not run, because the pending list is not empty.
+The release 1.0 RTL misses the window latency bound at full rate with early
+terminations (66 cycles in the mixed set), which its bench did not test.
+The placed cell count of release 1.0 (87,578 in revision A, taps and fill
+left out) is within the plan's planned size of about 95,000, which the
+trial synthesis set in place of the first estimate of 48,000.
+
+The next release is the current RTL once its layout passes. What is open
+for it stands in `signoff/pending`:
+
+- `revision_b`: revision B of the current RTL is at global routing only.
+- `kept_pins`: the kept-pin and clock comparison needs revision B's final
+  database.
+
+Neither revision of the current RTL has hand-off views yet, and `signoff
+run --release` was not run.
