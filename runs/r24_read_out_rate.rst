@@ -180,12 +180,18 @@ Power now comes from the fully searched set alone, so the two figures are
 not taken over the same activity. The run's figures are in
 ``runs/signoff.csv``.
 
+Revision A's hand-off views were then built (``make handoff``), and every
+check of ``make check-handoff`` passes on them: the abstract against the
+pin map and the database, the netlist's 87,603 instances and 1,380 ports,
+each corner's model against its kit corner and the others, and the GDS's
+top cell and 1,406 pin shapes.
+
 Not run
 -------
 
 Revision B stopped at global routing, so its detailed routing, ECO rounds,
-GDS, sign-off with the ``frozen`` check and own checks, the kept-pin
-comparison and both revisions' hand-off views remain. At this machine's
+GDS, sign-off with the ``frozen`` check and own checks, hand-off views and
+the kept-pin comparison remain. At this machine's
 speed they take about 4 hours. The ECO stage lost 46 of its 122 minutes in
 revision A to five routing attempts that stopped on SRAM pins without an
 access point. The stage rips up only the net of the pin that the stop names, and

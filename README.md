@@ -29,8 +29,9 @@ and corner (at most 331.5 ps of insertion and 73.0 ps of skew, at SS),
 scan shift through all 16 chains, and the four-state reset. Revision B
 went through global routing with no overflow (+0.1 ps of setup slack on
 the estimate). Its detailed routing, ECO rounds, GDS and sign-off with the
-`frozen` check, the kept-pin comparison and the hand-off views of both
-revisions have not run on this RTL.
+`frozen` check, its hand-off views and the kept-pin comparison have not run
+on this RTL. Revision A's hand-off views are built, and `make
+check-handoff` passes on them.
 
 Release 1.0 (commit 2326478) is the last design that passed `signoff run`
 in both outlines, with the read-out of the old RTL. Its figures in the last
@@ -199,5 +200,7 @@ for it stands in `signoff/pending`:
 - `kept_pins`: the kept-pin and clock comparison needs revision B's final
   database.
 
-Neither revision of the current RTL has hand-off views yet, and `signoff
-run --release` was not run.
+- `handoff`: revision B of the current RTL has no hand-off views.
+
+`signoff run --release` was not run, because the pending list is not
+empty.
