@@ -199,7 +199,6 @@ for it stands in `signoff/pending`:
 - `revision_b`: revision B of the current RTL is at global routing only.
 - `kept_pins`: the kept-pin and clock comparison needs revision B's final
   database.
-
 - `handoff`: revision B of the current RTL has no hand-off views.
 
 `signoff run --release` was not run, because the pending list is not
