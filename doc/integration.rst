@@ -26,8 +26,9 @@ measured.
 Run r20 is a build of release 1.0 (commit 2326478). The read-out change of
 commit 003b122 moves no port, pin, outline or budget, so the pin map, the
 outlines and the budgets below hold for the current RTL too. Its timing,
-clock and IR figures are those of release 1.0 until the layout of run r24
-passes sign-off.
+clock and IR figures are those of release 1.0 until both revisions of the
+current RTL pass sign-off. Revision A of it did in run r24, and revision
+B's layout (run r25) has not reached sign-off.
 
 Outlines
 --------

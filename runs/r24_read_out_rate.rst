@@ -95,7 +95,7 @@ r23 (synthesis 82 s against 252 s):
    [flow  749.3 s] repaired: setup worst 0.1 ps, total 0.0 ps, hold worst 10.0 ps, 91143 cells, 12569.5 um2
 
 Revision A's detailed routing took 1 h 41 min at 14 threads and a peak of
-33.8 GB, and left 1 marker after its 30 passes:
+33.8 GB, and left 1 marker after its 31 passes (0 to 30):
 
 =====  ========  ==============
 Pass   Markers   Elapsed (min)

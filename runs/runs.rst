@@ -260,3 +260,13 @@ this table.
      - A 0 router markers after the ECO stage (1 after detailed routing); sign-off drc passes
      - A 12,607.9; B 12,511.0 (global route)
      - A 91,458; B 90,791 (global route)
+   * - r25_revision_b_mended
+     - 003b122 (read-out mend), flow of 2326478
+     - revision B's detailed routing; its ECO stage did not finish
+     - B -22.7 (routed, before the ECO stage)
+     - B -0.052
+     - B +1.7
+     - 0
+     - B 7 router markers after detailed routing
+     - B 12,511.0 (as at global route)
+     - B 90,791 (as at global route)

@@ -26,12 +26,14 @@ applicable, with the `frozen` check against its routed database), with
 +21.3 ps of setup slack at SS and +10.0 ps of hold slack at FF. Its own
 checks pass: utilization 45.67%, SLVT 0.38%, the clock tree at every mode
 and corner (at most 331.5 ps of insertion and 73.0 ps of skew, at SS),
-scan shift through all 16 chains, and the four-state reset. Revision B
-went through global routing with no overflow (+0.1 ps of setup slack on
-the estimate). Its detailed routing, ECO rounds, GDS and sign-off with the
-`frozen` check, its hand-off views and the kept-pin comparison have not run
-on this RTL. Revision A's hand-off views are built, and `make
-check-handoff` passes on them.
+scan shift through all 16 chains, and the four-state reset. Revision A's
+hand-off views are built, and `make check-handoff` passes on them.
+Revision B went through global routing with no overflow (+0.1 ps of setup
+slack on the estimate, run r24) and through detailed routing (run r25,
+3 h 14 min, 7 router markers left for the ECO stage). Its ECO stage was
+still running when this commit was made (see run r25 for how far it got).
+Its GDS, sign-off with the `frozen` check, own checks, hand-off views and
+the kept-pin comparison have not run on this RTL.
 
 Release 1.0 (commit 2326478) is the last design that passed `signoff run`
 in both outlines, with the read-out of the old RTL. Its figures in the last
@@ -153,8 +155,9 @@ the settings of its own stage (`flow/dmvr/settings/`) and, from placement on,
 the wire estimate (`flow/dmvr/parasitics.tcl`). On the machine of run r24,
 synthesis took 82 s, revision A's stages to global routing 27 minutes with
 revision B's beside them, and revision A's detailed routing 1 h 41 min at
-14 threads and a peak of 33.8 GB (30 passes, 1 marker left for the ECO
-stage). Its ECO stage took 68 minutes for the timing round and 54 for the
+14 threads and a peak of 33.8 GB (31 passes, 1 marker left for the ECO
+stage), and revision B's 3 h 14 min at a peak of 33.9 GB (run r25, 7
+markers left). Its ECO stage took 68 minutes for the timing round and 54 for the
 hold round, of which 46 minutes went to five routing attempts that stopped
 on SRAM pins without an access point. Only one detailed routing fits in 47 GB at a time. On the
 machine of runs r16 to r23, about a third as fast per core, revision A's
