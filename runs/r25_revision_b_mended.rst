@@ -92,3 +92,22 @@ Pass   Markers   Elapsed (min)
 5      109       1.6
 6      82        1.3
 =====  ========  ==============
+
+Its eighth pass (pass 7) then ran for 55 minutes on one core and ended
+with the same 82 markers. After pass 5, 89 of the 109 markers lay at the
+middle channel's south mouth (x 120 to 140 um, y 40 to 60 um), the place
+where revision B's routings of release 1.0 were slowest too (runs r17 and
+r18). The attempt was in its ninth pass when the run was stopped, at 03:45
+UTC, so the stage wrote no database. ``build/flow/dmvr_b/5_2_route.odb``
+and its stamp are kept, and the ECO stage starts again from them.
+
+Not run
+-------
+
+Revision B's hold round, Vt swap, final stage and GDS, ``signoff run -D
+rev=b`` with the ``frozen`` check against revision A's routed database,
+the own checks on its final database (the kept-pin comparison among them)
+and its hand-off views did not run in this run.
+
+A local CI run (``.ci/run`` on a clean clone of commit e8a08b6, empty home
+folder) passed in 744 s beside the detailed routing.

@@ -30,8 +30,10 @@ scan shift through all 16 chains, and the four-state reset. Revision A's
 hand-off views are built, and `make check-handoff` passes on them.
 Revision B went through global routing with no overflow (+0.1 ps of setup
 slack on the estimate, run r24) and through detailed routing (run r25,
-3 h 14 min, 7 router markers left for the ECO stage). Its ECO stage was
-still running when this commit was made (see run r25 for how far it got).
+3 h 14 min, 7 router markers left for the ECO stage). Its ECO stage did
+not finish in run r25: the first round's third routing attempt was at 82
+markers, most of them at the middle channel's south mouth, when the run
+ended.
 Its GDS, sign-off with the `frozen` check, own checks, hand-off views and
 the kept-pin comparison have not run on this RTL.
 
@@ -199,7 +201,8 @@ trial synthesis set in place of the first estimate of 48,000.
 The next release is the current RTL once its layout passes. What is open
 for it stands in `signoff/pending`:
 
-- `revision_b`: revision B of the current RTL is at global routing only.
+- `revision_b`: revision B of the current RTL is routed in detail, and its
+  ECO stage, GDS and sign-off have not finished.
 - `kept_pins`: the kept-pin and clock comparison needs revision B's final
   database.
 - `handoff`: revision B of the current RTL has no hand-off views.
