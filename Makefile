@@ -168,7 +168,8 @@ $(FLOW_BUILD)/5_3_eco_hold.stamp: $(FLOW_BUILD)/5_3_eco.odb FORCE
 $(FLOW_BUILD)/5_3_eco_hold.odb: $(FLOW_BUILD)/5_3_eco_hold.stamp
 	$(call run,5_3_eco_hold,env ECO_FROM=5_3_eco ECO_TO=5_3_eco_hold $(OPENROAD) $(BLOCK_FLOW)/eco_hold.tcl)
 
-# 5.4 Slew repair on the routed database by Vt swaps, which keep every wire
+# 5.4 Slew and setup repair on the routed database by Vt swaps, which keep
+# every wire
 
 .PHONY: vt-swap
 vt-swap: $(FLOW_BUILD)/5_4_vt_swap.odb

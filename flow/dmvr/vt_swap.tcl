@@ -1,4 +1,4 @@
-# dmvr slew repair by Vt swap
+# dmvr slew and setup repair by Vt swap
 
 source $::env(FLOW_DIR)/lib.tcl
 source $::env(FLOW_DIR)/dmvr/setup.tcl
@@ -48,6 +48,70 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   if {$swapped == 0} break
 }
 
+# Then swap cells of the worst setup path from the R to the L flavour, one
+# at a time, until the worst setup slack reaches the margin. Each round
+# tries every R cell on the data path of the worst path and keeps the swap
+# that raises the worst slack most, provided the worst hold slack stays at
+# or above the lower of its present value and the hold margin. Swaps stop
+# when no candidate raises the worst slack. Setup misses that the stage
+# cannot mend are left to sign-off, which fails on them. Sign-off's worst
+# setup slack came within 0.1 ps of the flow's extracted figure in both
+# revisions of run r20 and in revision A of run r24, and the margin leaves
+# 5 ps for any difference. The L
+# flavour is the fastest one that the flow uses (the SL flavour is kept
+# out of repair), so the swaps keep the SLVT share as it is.
+set setup_swap_margin 5
+
+proc vt_swap_setup_path {} {
+  set path_end [lindex [find_timing_paths -path_delay max -group_path_count 1 \
+    -endpoint_path_count 1 -sort_by_slack] 0]
+  set candidates {}
+  # The pins run from the endpoint back to the clock source: stop at the
+  # launching register's clock pin, or at an input port
+  foreach pin [[$path_end path] pins] {
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell eq ""} break
+    set direction [get_property $pin direction]
+    if {$direction eq "input" && [get_property $pin is_clock]} break
+    if {$direction ne "output"} continue
+    set master [get_property $cell ref_name]
+    if {[regsub {_ASAP7_75t_R$} $master {_ASAP7_75t_L} faster]} {
+      lappend candidates [list [get_full_name $cell] $master $faster]
+    }
+  }
+  return $candidates
+}
+
+proc vt_swap_setup {margin} {
+  set swapped 0
+  while {[sta::worst_slack_cmd max] * 1e12 < $margin} {
+    set hold [sta::worst_slack_cmd min]
+    set floor [expr {min($hold, $::hold_margin * 1e-12)}]
+    set best {}
+    set best_setup [sta::worst_slack_cmd max]
+    foreach candidate [vt_swap_setup_path] {
+      lassign $candidate name master faster
+      replace_cell $name $faster
+      set trial_setup [sta::worst_slack_cmd max]
+      set trial_hold [sta::worst_slack_cmd min]
+      replace_cell $name $master
+      if {$trial_setup > $best_setup && $trial_hold >= $floor} {
+        set best $candidate
+        set best_setup $trial_setup
+      }
+    }
+    if {$best eq {}} break
+    lassign $best name master faster
+    replace_cell $name $faster
+    flow_note [format "%s: %s to %s for setup, worst %.1f ps" $name $master $faster [expr {$best_setup * 1e12}]]
+    incr swapped
+  }
+  return $swapped
+}
+
+set swapped [vt_swap_setup $setup_swap_margin]
+flow_note_slack "setup, $swapped cells swapped"
+
 # Fail on negative hold. Slew misses that no swap can mend are left to
 # sign-off, whose timing of this database differs from the flow's (run r14).
 set misses 0
@@ -59,6 +123,7 @@ flow_note "$misses slew misses left in the flow's timing"
 set hold [sta::worst_slack_cmd min]
 flow_report $reports/5_4_vt_swap_timing.txt \
   {report_check_types -max_slew -max_capacitance -violators} \
+  {report_checks -path_delay max -group_path_count 5 -format end} \
   {report_checks -path_delay min -group_path_count 5 -format end}
 if {$hold < 0} {
   write_db $out/5_4_vt_swap-failed.odb

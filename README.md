@@ -141,7 +141,7 @@ ECO stage ran beside it. Other targets:
 | `make synth`, `make floorplan`, `make place` | one stage of revision A; `REV=b` for revision B |
 | `make cts`, `make global-route`, `make route` | the clock tree, global routing and detailed routing |
 | `make eco` | the ECO stage in two rounds. The first extracts with the kit's via resistance (as sign-off's), repairs slew, setup and hold with margins, and reroutes the changed nets and any net on a router marker, each routing attempt in a session of its own. The second repairs hold alone on the first round's extraction, at the same 10 ps margin, and reroutes only its own nets |
-| `make vt-swap` | swaps the drivers of pins over their slew limit to a faster Vt flavour, which changes no wire |
+| `make vt-swap` | swaps the drivers of pins over their slew limit to a faster Vt flavour, then cells of the worst setup path from the R to the L flavour until the worst setup slack reaches 5 ps; neither changes a wire |
 | `make correlation` | the global-route estimate against the extraction of the routed database, path by path and layer by layer |
 | `make check-handoff` | each hand-off view against its source |
 | `make final` | the final database, DEF, netlist, SPEF and GDS |
