@@ -8,27 +8,17 @@ gives what you need to place the block in the top, connect its pins and
 supplies, balance your clock trees with the block's tree, and time its
 ports.
 
-Each figure below names the run that produced it. Run r20 is both
-revisions routed in detail, repaired by the ECO stage's two rounds,
-extracted with sign-off's via resistance and taken to GDS. Its databases
-come from those of run r19 (revision A) and run r18 (revision B), which
-the second, hold-only round changed by 2 and 6 hold buffers. Run r15 is an
-earlier build of revision A on another machine, by the flow of commit
-9a1f817. Run r14 is the database before run r15, run r11 an earlier routed
-database of revision A, runs r10, r13 and r16 revision B taken to global
-routing, and run r17 revision B routed in detail. On run r20's databases
-both revisions pass sign-off and the project's own checks (SIGNOFF PASS
-for each, with the ``frozen`` check against revision A's routed database).
-The block is not signed off as a release, and the project's README lists
-what is open. Figures that are still missing are shown as not yet
-measured.
-
-Run r20 is a build of release 1.0 (commit 2326478). The read-out change of
-commit 003b122 moves no port, pin, outline or budget, so the pin map, the
-outlines and the budgets below hold for the current RTL too. Its timing,
-clock and IR figures are those of release 1.0 until both revisions of the
-current RTL pass sign-off. Revision A of it did in run r24, and revision
-B's layout (run r25) has not reached sign-off.
+Each figure below names the run that produced it. Runs r24 (revision A)
+and r25 (revision B) are the current RTL (commit 003b122) routed in
+detail, repaired by the ECO stage's two rounds and the Vt swap stage,
+extracted with sign-off's via resistance and taken to GDS. On their final
+databases both revisions pass sign-off and the project's own checks
+(SIGNOFF PASS for each, with the ``frozen`` check against revision A's
+routed database). Run r11 is an earlier routed database of revision A,
+run r10 revision B taken to global routing, and run r16 revision B after
+its clock tree. The RTL changes since those runs moved no port, pin,
+outline or budget, so their pin, outline and layer figures hold for the
+current RTL. Figures that are still missing are shown as not yet measured.
 
 Outlines
 --------
@@ -185,22 +175,24 @@ Previous, without M7 straps     r11, routed       14.51%           5.96%        
                                                   (101.5 mV)       (41.7 mV)
 Current, M7 straps at 14.4 um   r11's placement   1.22%            1.33%            estimate
                                                   (8.54 mV)        (9.30 mV)
-Current, revision A routed      r20, routed       1.22%            1.30%            r20 result
+Current, revision A routed      r24, routed       1.22%            1.30%            r24 result
                                                   (8.53 mV)        (9.11 mV)
-Current, revision B routed      r20, routed       1.31%            1.35%            r20 result
+Current, revision B routed      r25, routed       1.31%            1.35%            r25 result
                                                   (9.18 mV)        (9.48 mV)
 ==============================  ================  ===============  ===============  ==========
 
-On revision A's routed database (run r20, 102.41 mW at TT) the current
+On revision A's routed database (run r24, 104.3 mW at TT) the current
 grid drops 1.22% on ``VDD`` and 1.30% on ``VSS``, as the estimate on run
-r11's placement gave. The figures rest on the estimated macro power (see
-Estimates). The top may drop 1.28% on ``VDD`` and 1.20% on ``VSS`` up to
-the straps, about 9.0 mV and 8.4 mV of the 17.5 mV that 2.5% gives at TT. The drop of the previous grid was worst
+r11's placement gave, and on revision B's (run r25, 104.2 mW) 1.31% and
+1.35%. The figures rest on the estimated macro power (see Estimates). Up
+to the straps, the top may drop 1.28% on ``VDD`` and 1.20% on ``VSS`` with
+revision A, and 1.19% and 1.15% with revision B, about 8.3 mV and 8.0 mV
+of the 17.5 mV that 2.5% gives at TT for the tighter revision B. The drop of the previous grid was worst
 in the gaps between the macro pairs, north and south of the centre band.
 On the current grid, the worst point of both rails is at a refined-vector
 macro in the centre band (``u_rvbuf_l1`` at x 172.9, y 81.5 um in
-revision A, run r20). In revision B it is the same macro for ``VDD`` and
-``u_rvbuf_l0`` for ``VSS``.
+revision A, run r24). In revision B (run r25) it is the same macro for
+``VDD`` and ``u_rvbuf_l0`` for ``VSS``.
 
 Clocks
 ------
@@ -209,8 +201,8 @@ Clocks
 in ``func`` and ``shift``, and both modes give the same figures. The table
 lists the latest and earliest arrival, from the clock pin, at any register
 or macro clock pin, and the skew between the two. The mean arrival at the
-registers is the reference for the port budgets. Revisions A and B (run
-r20) are on the extracted parasitics of their final databases. Run
+registers is the reference for the port budgets. Revisions A (run r24)
+and B (run r25) are on the extracted parasitics of their final databases. Run
 r16's rows are revision B on the placement parasitics after its clock tree,
 for comparison.
 
@@ -219,9 +211,9 @@ Revision    Corner  clk       clk       clk       clk mean    hclk      hclk mea
                     latest    earliest  skew      at          latest    at
                                                   registers             registers
 ==========  ======  ========  ========  ========  ==========  ========  ==========
-A, r20      SS      318.6     258.0     60.6      287.0       74.0      72.1
-A, r20      TT      259.4     202.2     57.2      225.8       54.6      52.9
-A, r20      FF      230.5     172.9     57.6      194.0       44.6      42.9
+A, r24      SS      331.5     258.5     73.0      288.8       73.8      72.7
+A, r24      TT      270.7     203.0     67.8      227.0       54.4      53.3
+A, r24      FF      239.7     174.3     65.4      194.8       44.6      43.6
 A, r11      SS      331.7     244.5     87.2      275.0       71.6      65.2
 A, r11      TT      265.9     197.5     68.5      217.6       52.9      48.2
 A, r11      FF      232.0     173.8     58.2      187.8       43.3      39.5
@@ -231,27 +223,31 @@ B, r16      TT      271.6     217.2     54.4      not yet     59.1      not yet
                                                   measured              measured
 B, r16      FF      239.5     185.3     54.1      not yet     48.3      not yet
                                                   measured              measured
-B, r20      SS      335.1     259.9     75.2      289.6       76.0      72.8
-B, r20      TT      267.5     201.8     65.7      227.0       57.2      54.1
-B, r20      FF      231.9     171.5     60.4      194.3       48.3      45.1
+B, r25      SS      321.3     244.5     76.8      274.7       70.7      69.5
+B, r25      TT      260.8     187.8     73.1      213.3       52.1      51.0
+B, r25      FF      229.8     158.1     71.7      181.1       42.7      41.7
 ==========  ======  ========  ========  ========  ==========  ========  ==========
 
 All figures are in ps. The means are taken over the register clock pins
 without the 14 macro clock pins (11,865 registers on ``clk``, 57 on
-``hclk``), by ``scripts/clock_tree.tcl`` on the final databases of run
-r20.
+``hclk``), by ``scripts/clock_tree.tcl`` on the final databases of runs
+r24 and r25.
 
 The limits are 350 ps for insertion and 80 ps for skew at each corner.
-Both revisions meet both limits at every corner in run r20, revision B
-with 4.8 ps of skew margin at SS. The two revisions' means differ by at
-most 2.6 ps at any corner, so one balance of your trees serves both.
+Both revisions meet both limits at every corner, revision B with 3.2 ps
+of skew margin at SS. The two revisions' ``clk`` means differ by 14.1 ps
+at SS and 13.7 ps at TT and FF, revision B's being the earlier, so balance
+your trees to the revision that the top holds.
 
 The port budgets assume that the reference cache and motion compensation
 clock their port registers at the block's mean arrival. Balance their trees
 so that their mean matches the mean in the table, measured from the block's
-``clk`` pin, at each corner. In run r11 all registers of the block on
-port paths clock within 33.8 ps of the mean at SS, 26.2 ps at TT,
-and 21.8 ps at FF. The limit is 45.5 ps (5% of the period).
+``clk`` pin, at each corner. Sign-off's port skew check takes the 3,481
+``clk`` registers on port paths against their own mean, which at SS lies
+20.7 ps (revision A) and 19.8 ps (revision B) before the mean of all
+registers in the table. In run r24 these registers clock within 23.1 ps
+of their mean at SS, 19.5 ps at TT and 17.7 ps at FF, and in run r25
+within 24.9, 21.2 and 19.2 ps. The limit is 45.5 ps (5% of the period).
 
 Hold
 ~~~~
@@ -263,42 +259,40 @@ hold margin of at least 6 ps on each path into the block, so that no input
 changes earlier than 6 ps after the block's mean arrival at any corner.
 Expect the hold slacks of the block to read up to 6 ps lower in a flat run.
 
-Revision A, run r20, on its final database:
+Revision A, run r24, on its final database:
 
 =======  ======  ================  =============================================
-Mode     Corner  Worst hold, r20   Path
+Mode     Corner  Worst hold, r24   Path
 =======  ======  ================  =============================================
-both     SS      +24.0 ps          command queue to the scan input of a list 1
-                                   mouth register
-both     TT      +15.5 ps          inside the read-out FIFO of list 1, into a
+both     SS      +23.7 ps          sequencer's vertical phase register to the
+                                   scan input of a list 1 interpolator register
+both     TT      +14.7 ps          the same path
+both     FF      +10.0 ps          SAD array difference register to the scan
+                                   input of a group sum register
+outputs  SS      +89.1 ps          ``win_mv[4]``, minimum output delay 0
+outputs  TT      +60.8 ps          ``win_mv[4]``
+outputs  FF      +40.1 ps          ``win_mv[91]``
+=======  ======  ================  =============================================
+
+Revision B, run r25, on its final database:
+
+=======  ======  ================  =============================================
+Mode     Corner  Worst hold, r25   Path
+=======  ======  ================  =============================================
+both     SS      +25.9 ps          command queue to the scan input of a
+                                   sequencer search command register
+both     TT      +16.2 ps          the same path
+both     FF      +10.0 ps          inside the read-out FIFO of list 1, into a
                                    scan input
-both     FF      +10.0 ps          between two list 0 mouth registers, into a
-                                   scan input
-outputs  SS      +95.2 ps          ``win_mv[83]``, minimum output delay 0
-outputs  TT      +63.0 ps          ``win_mv[73]``
-outputs  FF      +44.1 ps          ``win_mv[73]``
+outputs  SS      +90.2 ps          ``win_mv[9]``, minimum output delay 0
+outputs  TT      +59.7 ps          ``win_mv[9]``
+outputs  FF      +40.9 ps          ``win_mv[9]``
 =======  ======  ================  =============================================
 
-Revision B, run r20, on its final database:
-
-=======  ======  ================  =============================================
-Mode     Corner  Worst hold, r20   Path
-=======  ======  ================  =============================================
-both     SS      +26.4 ps          list 1 interpolator to the scan input of a
-                                   sequencer transport register
-both     TT      +16.7 ps          between two list 1 mouth registers, into a
-                                   scan input
-both     FF      +6.8 ps           write data of ``u_luma_l1_b2`` (``wd_in[33]``)
-outputs  SS      +95.7 ps          ``win_mv[8]``, minimum output delay 0
-outputs  TT      +64.7 ps          ``win_mv[0]``
-outputs  FF      +46.2 ps          ``win_mv[6]``
-=======  ======  ================  =============================================
-
-Every worst hold slack inside the block is at least 6.8 ps, above the 6 ps
-by which a flat run can read lower, so a flat run of a top with either
-revision keeps a positive hold slack inside the block. The ECO stage's
-second round repairs hold to 10 ps on the routed database, and the few
-paths whose neighbours it reroutes can come out a few ps lower.
+Every worst hold slack inside the block is at least 10.0 ps, above the
+6 ps by which a flat run can read lower, so a flat run of a top with
+either revision keeps a positive hold slack inside the block. The ECO
+stage's second round repairs hold to 10 ps on the routed database.
 
 Port budgets
 ------------
@@ -369,7 +363,7 @@ flop drives the next flop's SI from its QN output, so each position inverts
 the shifted bit. Both revisions are built from the same scan netlist. Chain
 n runs from ``scan_in[n]`` to ``scan_out[n]``. The lengths below are those
 of run r16's scan netlist, which both revisions share. The final
-databases of run r20 hold the same 11,919 flops in their chains.
+databases of runs r24 and r25 hold the same 11,919 flops in their chains.
 
 ==============================  ========  =====
 Chains                          Clock     Flops
@@ -379,15 +373,15 @@ Chains                          Clock     Flops
 15                              ``hclk``  57
 ==============================  ========  =====
 
-Every scan input has a port buffer, inserted after the chains are stitched
-(run r14, sign-off's electrical check).
+Every scan input has a port buffer, inserted after the chains are
+stitched (sign-off's electrical check, runs r24 and r25).
 
 Power
 -----
 
-Run r20 gives 102.41 mW at TT in ``func``, with the sign-off workload
-running ``clk`` at 909 ps and ``hclk`` at 2.5 ns. Glitch power is not
-counted. The table gives run r11's parts, which total 102.76 mW.
+Run r24 gives 104.3 mW at TT in ``func`` for revision A, over the fully
+searched 16x16 set of the sign-off workload, with ``clk`` at 909 ps and
+``hclk`` at 2.5 ns. Glitch power is not counted. The table gives run r11's parts, which total 102.76 mW.
 
 ===================  ========
 Part, run r11        mW
@@ -399,8 +393,8 @@ Clock                6.55
 Total                102.76
 ===================  ========
 
-Of the total, 1.86 mW is leakage. Revision B takes 102.39 mW on the same
-workload (run r20).
+Of run r11's total, 1.86 mW is leakage. Revision B takes 104.2 mW over
+the same set (run r25).
 
 Estimates
 ---------
@@ -449,13 +443,14 @@ top. For a flat run, read the netlist and link it into the top, and read the
 SPEF for the block's instance.
 
 Views built from a database that misses a target are marked as such here.
-Both revisions' views come from run r20's final databases (the flow of
-commit 2326478), which pass sign-off, and their README.txt files say
-SIGNOFF PASS. ``make check-handoff`` passed on both: each abstract's 1,380
-pins against the pin map and its 1,382 pins against the database, the
-netlists' instances (87,592 in revision A, 87,407 in revision B), each
-model against its corner (9,842 of 9,842 clock-to-output points ordered
-slow, typical, fast), and each GDS's top cell and 1,406 pin shapes.
+Both revisions' views come from the final databases of runs r24
+(revision A) and r25 (revision B), which pass sign-off, and their
+README.txt files say SIGNOFF PASS. ``make check-handoff`` passed on both:
+each abstract's 1,380 pins against the pin map and its 1,382 pins against
+the database, the netlists' instances (87,603 in revision A, 87,541 in
+revision B), each model against its corner (9,842 of 9,842
+clock-to-output points ordered slow, typical, fast), and each GDS's top
+cell and 1,406 pin shapes.
 
 Sign-off of a top that contains the block as a hardened block requires the
 sign-off run of the block to pass on the same GDS and RTL. Until the block

@@ -261,12 +261,12 @@ this table.
      - A 12,607.9; B 12,511.0 (global route)
      - A 91,458; B 90,791 (global route)
    * - r25_revision_b_mended
-     - 003b122 (read-out mend), flow of 2326478
-     - revision B's detailed routing; its ECO stage did not finish
-     - B -22.7 (routed, before the ECO stage)
-     - B -0.052
-     - B +1.7
+     - 003b122 (read-out mend), flow of 1699387 (Vt swap setup repair)
+     - revision B to GDS after both ECO rounds and the Vt swap, SIGNOFF PASS, own checks and hand-off views
+     - B +6.8 (-22.7 routed, before the ECO stage)
      - 0
-     - B 7 router markers after detailed routing
-     - B 12,511.0 (as at global route)
-     - B 90,791 (as at global route)
+     - B +10.0 (FF)
+     - 0
+     - B 0 router markers after the ECO stage (7 after detailed routing); sign-off drc passes
+     - B 12,561.8
+     - B 91,159

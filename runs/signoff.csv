@@ -16,19 +16,20 @@ dmvr-a,setup_slack_ns,0.021292
 dmvr-a,synth_cells,72891
 dmvr-a,timed_endpoints,56763
 dmvr-a,wire_length_um,897337
-dmvr-b,bench_cycles,2911
-dmvr-b,bench_subblock_cycles,53.83
-dmvr-b,bench_window_latency_cycles,59
-dmvr-b,cell_area_um2,12444.2
+dmvr-b,bench_cycles,15021
+dmvr-b,bench_subblock_cycles,53
+dmvr-b,bench_window_latency_cycles,51
+dmvr-b,bench_workload_end_ns,2508.9
+dmvr-b,cell_area_um2,12455.9
 dmvr-b,core_area_um2,44412.4
 dmvr-b,die_area_um2,45344.4
 dmvr-b,excepted_endpoints,317
 dmvr-b,exceptions,19
-dmvr-b,hold_slack_ns,0.006836
+dmvr-b,hold_slack_ns,0.010022
 dmvr-b,max_delays_ns,13.409
 dmvr-b,period_ns,0.909
-dmvr-b,power_mw,102.395
-dmvr-b,setup_slack_ns,0.01185
-dmvr-b,synth_cells,72956
-dmvr-b,timed_endpoints,56747
-dmvr-b,wire_length_um,881359
+dmvr-b,power_mw,104.197
+dmvr-b,setup_slack_ns,0.006751
+dmvr-b,synth_cells,72891
+dmvr-b,timed_endpoints,56679
+dmvr-b,wire_length_um,897224

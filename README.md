@@ -9,7 +9,7 @@ luma and chroma windows at the refined position to motion compensation. It
 is one flat block, `dmvr`, in ASAP7 at 1.1 GHz, with 14 SRAM macros, built in
 two outlines (revision A, and a shorter revision B) from one frozen netlist.
 
-![Revision A of the current RTL after its ECO rounds in the 44% outline (run r24)](runs/r24_route.png)
+![Revision B of the current RTL after its ECO rounds in the 48% outline (run r25)](runs/r25_route.png)
 
 The RTL at this commit reads one window row per cycle and list in the
 read-out (commit 003b122). Release 1.0 read four rows in five cycles, so at
@@ -19,27 +19,25 @@ bench now holds every full-rate stream to that limit and passes: the
 workload run gives 51 cycles of window latency and 53.00 cycles per 16x16
 subblock (run r24).
 
-The mended RTL is **not signed off** yet. In run r24 revision A went
-through both ECO rounds to GDS, and a whole `signoff run -D rev=a` on
-its final database gives SIGNOFF PASS (29 checks passed, the rest not
-applicable, with the `frozen` check against its routed database), with
-+21.3 ps of setup slack at SS and +10.0 ps of hold slack at FF. Its own
-checks pass: utilization 45.67%, SLVT 0.38%, the clock tree at every mode
-and corner (at most 331.5 ps of insertion and 73.0 ps of skew, at SS),
-scan shift through all 16 chains, and the four-state reset. Revision A's
-hand-off views are built, and `make check-handoff` passes on them.
-Revision B went through global routing with no overflow (+0.1 ps of setup
-slack on the estimate, run r24) and through detailed routing (run r25,
-3 h 14 min, 7 router markers left for the ECO stage). Its ECO stage did
-not finish in run r25: the first round's third routing attempt was at 82
-markers, most of them at the middle channel's south mouth, when the run
-ended.
-Its GDS, sign-off with the `frozen` check, own checks, hand-off views and
-the kept-pin comparison have not run on this RTL.
+Both revisions of the mended RTL pass sign-off. Revision A (run r24) and
+revision B (run r25) each went through both ECO rounds and the Vt swap
+stage to GDS, and a whole `signoff run` on each final database gives
+SIGNOFF PASS (29 checks passed each, the rest not applicable, with the
+`frozen` check against revision A's routed database). The own checks
+pass on both: utilization, SLVT share, the clock tree at every mode and
+corner, scan shift through all 16 chains, the four-state reset, and the
+kept-pin comparison (all 1,380 pins). Both revisions' hand-off views are
+built, and `make check-handoff` passes on them.
 
-Release 1.0 (commit 2326478) is the last design that passed `signoff run`
-in both outlines, with the read-out of the old RTL. Its figures in the last
-table below are from run r20.
+These results come from one build folder, in which each stage was redone
+where its inputs' content had changed, and revision B's third ECO routing
+attempt of run r25 ran again outside `make` from the stage's saved
+database (see the record of run r25). A `make signoff` from a clean clone
+has not run on this RTL, so the next release is still open (see Release).
+
+Release 1.0 (commit 2326478) is the last design whose `make signoff` from
+a clean clone passed in both outlines, with the read-out of the old RTL.
+Its figures are in the last table below, from run r20.
 
 ## RTL changes after the freeze
 
@@ -65,29 +63,36 @@ bench, mutants and coverage checks in run r24.
 
 | Target | Requirement | RTL of this commit (r24) | Source |
 |---|---|---|---|
-| Function | bit-exact to the standard's DMVR rules | the bench passes all 12 runs on the RTL, and on revision A's synthesized and final netlists from random starts | sign-off bench, gatesim |
+| Function | bit-exact to the standard's DMVR rules | the bench passes all 12 runs on the RTL, and on the synthesized netlist and both revisions' final netlists from random starts | sign-off bench, gatesim |
 | Throughput | one 16x16 subblock every 64 cycles | 53.00 cycles, fully searched 16x16 set | sign-off bench |
 | Window latency | first window row within 64 cycles of the last reference row, `win_ready` and `tmv_ready` at 1 | 51 cycles, worst over the fully searched 16x16 set (50) and the mixed set | sign-off bench |
 | Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 19 of 20 (90.0% and 95.0%); 4 survivors, listed in the plan | sign-off mutants |
 | Coverage | 90% of lines and branches | 99.7% and 99.1% | sign-off coverage |
 
-Revision A of this commit, from its whole sign-off run and its own checks
-in run r24, on sign-off's extraction:
+Both revisions of this commit, from their whole sign-off runs and own
+checks (revision A in run r24, revision B in run r25), on sign-off's
+extraction unless another source is named:
 
-| Target | Requirement | Revision A (r24) | Source |
-|---|---|---|---|
-| Equivalence, frozen netlist | final netlist equal to the synthesized one and the RTL, logic and pin order of the routed database kept | proved (5 of 39,855 RTL points by 20,000 random cycles), frozen passes | sign-off equiv, rtl and frozen |
-| Core clock setup | 909 ps at SS, 0.63 V, 100 C, 5% OCV | +21.3 ps | sign-off slack |
-| Hold | at SS, TT and FF, both modes | +10.0 ps (FF), +14.7 ps (TT), +23.7 ps (SS) | sign-off slack |
-| Clock tree, `clk` | insertion at most 350 ps, skew at most 80 ps | SS 331.5 / 73.0 ps, TT 270.7 / 67.8, FF 239.7 / 65.4 | scripts/clock_tree.tcl |
-| Clock tree, `hclk` | the same | at most 73.8 / 2.3 ps | scripts/clock_tree.tcl |
-| SLVT | at most 25% of cells | 0.38% | scripts/slvt_share.tcl |
-| Utilization | 44% for A | 45.67%, in the outline of release 1.0 | scripts/utilization.tcl |
-| IR drop | at most 2.5% per rail | VDD 1.22%, VSS 1.30% (estimated SRAM power) | sign-off ir |
-| DRC, LVS | clean | no marker of a rule that stock blocks keep (99 of 494 windows); LVS passes (traced) | sign-off drc and lvs |
-| Scan, reset | chains shift, no unknown control output | 16 chains, 11,919 flops shift; reset passes | scripts/scan_shift.py, scripts/reset_x.py |
-| Cells | about 95,000 placed (the plan's planned size) | 72,891 at synthesis, 87,589 routed (taps and fill left out) | sign-off size, scripts/slvt_share.tcl |
-| Power | | 104.3 mW (the fully searched workload set, TT) | sign-off power |
+| Target | Requirement | Revision A (r24) | Revision B (r25) | Source |
+|---|---|---|---|---|
+| Equivalence | final netlist equal to the synthesized one and the RTL | proved (5 of 39,855 RTL points by 20,000 random cycles) | the same | sign-off equiv and rtl |
+| Frozen netlist | A and B keep the logic and pin order of A's routed database | passed | passed | sign-off frozen |
+| Core clock setup | 909 ps at SS, 0.63 V, 100 C, 5% OCV | +21.3 ps | +6.8 ps | sign-off slack |
+| Hold | at SS, TT and FF, both modes | +10.0 ps (FF), +14.7 ps (TT), +23.7 ps (SS) | +10.0 ps (FF), +16.2 ps (TT), +25.9 ps (SS) | sign-off slack |
+| Slew, capacitance, fanout | Liberty and SDC limits | no miss at any corner (worst slew 310.7 ps of 320 ps, at SS); every port buffered | no miss (worst slew 317.3 ps, at FF); every port buffered | sign-off electrical |
+| Fabric clock | 2.5 ns | met (+821.0 ps, the flow's final timing) | met (+816.5 ps, the flow's final timing) | sign-off slack |
+| Clock tree, `clk` | insertion at most 350 ps, skew at most 80 ps | SS 331.5 / 73.0 ps, TT 270.7 / 67.8, FF 239.7 / 65.4 | SS 321.3 / 76.8 ps, TT 260.8 / 73.1, FF 229.8 / 71.7 | scripts/clock_tree.tcl |
+| Clock tree, `hclk` | the same | at most 73.8 / 2.3 ps | at most 70.7 / 2.1 ps | scripts/clock_tree.tcl |
+| SLVT | at most 25% of cells | 0.38% | 0.36% | scripts/slvt_share.tcl |
+| Utilization | 44% for A, 48% for B, about 1.4:1 | 45.67%, core 255.420 x 183.060 um, die 257.580 x 185.220 um (47,709 um2) | 49.79%, core 255.420 x 173.880 um, die 257.580 x 176.040 um (45,344 um2) | scripts/utilization.tcl |
+| Kept pins | B keeps A's west, east and south pins and the north order | n/a (the reference) | all 1,380 pins kept, both final databases | scripts/kept_pins.tcl |
+| Layers | signals M1 to M7, power M8 and M9 | routing passes on M2 to M7 (897,337 um of wire), and the supply pins are the M9 straps | routing passes on M2 to M7 (897,224 um of wire), the same supply pins | sign-off routing |
+| IR drop | at most 2.5% per rail | VDD 1.22%, VSS 1.30% (estimated SRAM power) | VDD 1.31%, VSS 1.35% (estimated SRAM power) | sign-off ir |
+| DRC, LVS | clean | no marker of a rule that stock blocks keep (99 of 494 windows); LVS passes (traced, no device deck in the kit) | the same (94 of 468 windows) | sign-off drc and lvs |
+| Scan | full scan, chains shift | 16 chains, 11,919 flops shift | the same | scripts/scan_shift.py |
+| Reset | no unknown control output after reset | passes | same netlist | scripts/reset_x.py |
+| Cells | about 95,000 placed (the plan's planned size) | 72,891 at synthesis, 87,589 routed (taps and fill left out) | 87,527 routed (the SLVT script's count) | sign-off size, scripts/slvt_share.tcl |
+| Power | | 104.3 mW (the fully searched workload set, TT) | 104.2 mW (the same set, TT) | sign-off power |
 
 The layout figures below are those of release 1.0 (commit 2326478), whose
 read-out is the one before commit 003b122. Both revisions are from run r20
@@ -132,9 +137,9 @@ The test command, which CI runs, is:
 It runs the model's checks, `signoff run signoff/dmvr.toml --only
 lock,design,bench,mutants,coverage`, the flow through global placement of
 revision A, `signoff run --early` on the placed database, and the
-floorplan and scan check. It took 815 s on a clean clone of commit c191cf9
-with an empty home folder, on the machine of run r24, while revision A's
-ECO stage ran beside it. Other targets:
+floorplan and scan check. It took 779 s on a clean clone of commit a056d21
+with an empty home folder, on the machine of run r25, while revision B's
+ECO routing ran beside it. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -159,9 +164,14 @@ synthesis took 82 s, revision A's stages to global routing 27 minutes with
 revision B's beside them, and revision A's detailed routing 1 h 41 min at
 14 threads and a peak of 33.8 GB (31 passes, 1 marker left for the ECO
 stage), and revision B's 3 h 14 min at a peak of 33.9 GB (run r25, 7
-markers left). Its ECO stage took 68 minutes for the timing round and 54 for the
-hold round, of which 46 minutes went to five routing attempts that stopped
-on SRAM pins without an access point. Only one detailed routing fits in 47 GB at a time. On the
+markers left). Revision A's ECO stage took 68 minutes for the timing round
+and 54 for the hold round, of which 46 minutes went to five routing
+attempts that stopped on SRAM pins without an access point. Revision B's
+timing round took about 2 h 19 min, of which 30 minutes went to two
+attempts that stopped on scan inputs without an access point and 51
+minutes to one pass on one core at the middle channel's south mouth, and
+its hold round 26 minutes (run r25). Only one detailed routing fits in
+47 GB at a time. On the
 machine of runs r16 to r23, about a third as fast per core, revision A's
 stages to global routing took 78 minutes, revision B's detailed routing
 3 h 57 min (run r17), its ECO stage 2 h 5 min (run r18) and a whole
@@ -198,14 +208,16 @@ The placed cell count of release 1.0 (87,578 in revision A, taps and fill
 left out) is within the plan's planned size of about 95,000, which the
 trial synthesis set in place of the first estimate of 48,000.
 
-The next release is the current RTL once its layout passes. What is open
-for it stands in `signoff/pending`:
+The next release is the design of this commit: the mended RTL of commit
+003b122, the bench's latency check (commit 8cc80e2), the power window on
+the fully searched set (commit 7475358), and the flow of release 1.0 with
+the Vt swap stage's setup repair (commit 1699387). Its stage-by-stage
+build passes (runs r24 and r25, tables above). What is open for it stands in
+`signoff/pending`:
 
-- `revision_b`: revision B of the current RTL is routed in detail, and its
-  ECO stage, GDS and sign-off have not finished.
-- `kept_pins`: the kept-pin and clock comparison needs revision B's final
-  database.
-- `handoff`: revision B of the current RTL has no hand-off views.
+- `clean_build`: `make signoff` from a clean clone with an empty build
+  folder has not run on this RTL. For release 1.0 it took 15 h 11 min on a
+  machine about a third as fast per core.
 
 `signoff run --release` was not run, because the pending list is not
 empty.
