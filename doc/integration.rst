@@ -165,8 +165,9 @@ the die.
 
 The budget for static drop is 2.5% per rail, shared between the block and
 the top. The table gives the share that the block takes itself, from the
-static analysis of sign-off at the power of the workload (TT, 102.76 mW),
-with ideal supplies on the M9 straps.
+static analysis of sign-off at the power of each run's workload (TT:
+102.76 mW in run r11, 104.3 mW in run r24, 104.2 mW in run r25), with
+ideal supplies on the M9 straps.
 
 ==============================  ================  ===============  ===============  ==========
 Grid                            Database          VDD              VSS              Status
@@ -186,9 +187,10 @@ grid drops 1.22% on ``VDD`` and 1.30% on ``VSS``, as the estimate on run
 r11's placement gave, and on revision B's (run r25, 104.2 mW) 1.31% and
 1.35%. The figures rest on the estimated macro power (see Estimates). Up
 to the straps, the top may drop 1.28% on ``VDD`` and 1.20% on ``VSS`` with
-revision A, and 1.19% and 1.15% with revision B, about 8.3 mV and 8.0 mV
-of the 17.5 mV that 2.5% gives at TT for the tighter revision B. The drop of the previous grid was worst
-in the gaps between the macro pairs, north and south of the centre band.
+revision A, and 1.19% and 1.15% with revision B, that is about 8.3 mV and
+8.0 mV of the 17.5 mV that 2.5% gives at TT. The drop of the previous grid
+was worst in the gaps between the macro pairs, north and south of the
+centre band.
 On the current grid, the worst point of both rails is at a refined-vector
 macro in the centre band (``u_rvbuf_l1`` at x 172.9, y 81.5 um in
 revision A, run r24). In revision B (run r25) it is the same macro for

@@ -172,7 +172,7 @@ Once rerouted, one endpoint missed setup by 4.9 ps at SS, against the
 
 The path is the list 0 interpolator's vertical filter, from a sequencer
 transport register whose QN drives 10.8 fF at a slew of 143.9 ps, through
-19 cells, all but one of them in the R flavour. The next endpoint had
+17 cells, all but one of them in the R flavour. The next endpoint had
 +4.1 ps.
 
 Hold round
